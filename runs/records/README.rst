@@ -1,0 +1,78 @@
+=====================
+Surat-MSM run records
+=====================
+
+Short records of the flow's runs that decided something: a change to the RTL, the flow, the
+power grid or the sign-off configuration, a sign-off verdict, or a finding left open. Failed and
+stopped runs are recorded as well as the ones that closed an item. Each record is one
+reStructuredText file, ``NNN-short-name.rst``, numbered in the order of the commits that record
+the runs; the table of all of them, with their figures, is ``runs/runs.csv``.
+
+What a record holds
+===================
+
+* The run: level, command or stage, settings, commit and date (UTC).
+* The tool's own lines, quoted word for word from a log or from an excerpt committed in
+  ``runs/``, with where they were read (``git show COMMIT:runs/...``, or a path under ``build/``
+  with the log's time). Where neither is left (the build folder of the early runs was lost with
+  an earlier machine), the record says so and quotes the commit message or the committed notes
+  instead. No line or figure is made up.
+* The diagnosis, with its source (commit message, code comment, document section); where the
+  history gives none, the record says so.
+* The fix (commit and what it changed), or "none yet".
+* The figures before and after, each with the run that made it.
+
+Documents are named by title and section. Records are written in English, in the industry's usual
+terms.
+
+The table
+=========
+
+``runs/runs.csv`` has comment lines at the top (starting with ``#``) that define every column,
+then a header line and one row per level and run. A run that reaches several stages gets one row
+per level, with the figures of the stage that decided; a sign-off run, a flat timing run and a
+run of the project's own checks get rows of their own. An empty cell means that no excerpt, log
+or commit message left that figure; no figure is estimated.
+
+Adding a run
+============
+
+#. Write ``runs/records/NNN-short-name.rst`` with the next free number: a title underlined with
+   ``=``, the fields ``:Run:`` (or ``:Runs:``), ``:Commit:`` (or ``:Commits:``), ``:Date:``, and the
+   sections What was run, Tool lines, Diagnosis, Fix, Figures. Quote the tool's lines from the log
+   before the build folder is rebuilt.
+#. Add its rows to ``runs/runs.csv``: the figures from the excerpt or the log, the commit that
+   records the run (the record must name it), the date, ``records/NNN-short-name.rst`` and a few
+   words of result.
+#. Add a line for it to the list of records below.
+#. Check both::
+
+      python3 runs/records/index.py           # or: make test-runs-table
+      python3 runs/records/index.py --list    # the records and their rows
+
+   ``index.py`` fails (exit status 1) on a missing or unknown column, a figure that does not
+   parse, a level, stage, date or commit out of form, a commit that the repository does not have
+   or that is older than the run's date, a row whose record does not exist or does not name the
+   row's commit, a record without a title, and a record file that no row names. ``tests/test_runs_table.py`` runs it on this table and on
+   the planted bad tables of ``tests/cases/runs_table/``.
+
+Records
+=======
+
+=====  ==========================================================================================
+001    LANES 6 placed runs (tile -151.4 ps, top -128.5 ps); LANES 3 and the tile's stage splits
+002    Top placed with a -55.6 ps path through the grid port's drain; the one-hot select
+003    First clock trees and routed runs of both levels (skew across levels about 201 ps)
+004    Tile's first full sign-off: ir 0.621 %, port skew 59.8 ps, scan_out without buffers
+005    Top clock tree stops in hold repair (RSZ-0060); rebuilt tree closes at +1.9 / +7.5 ps
+006    Own checks' first run: channels 12.042 um against 12 um; 11.610 um after rounding down
+007    Tile rebuilt on the new clock tree: SIGNOFF PASS (26 checks)
+008    Top routed to GDS, first full sign-off: six checks fail (hold, slews, drop 3.62 %)
+009    Top power grid: 3.62 % static drop; PSM on three grids; the denser grid (1.36 %)
+010    ECO round routing only the changed nets: 440,000 violations, did not converge
+011    ECO test round on the routed tile: fast hold +3.2 to +13.0 ps, routed clean
+012    ECO round on the top breaks slow setup by 65 ps: no parasitics estimate for new nets
+013    ECO round stops with EST-0104 after the clock leaf copy
+014    First full sign-off of the ECO'd top: router patches lost, clock slew 78.0 ps
+015    Rebuild at 64785c7: SIGNOFF PASS at both levels; flat skew 105.2 ps and SS hold -8.8 ps open
+=====  ==========================================================================================

@@ -1,0 +1,63 @@
+# Surat-MSM runs that decided something: one row per level and run (flow stages, the ECO stage,
+# sign-off, the project's own checks, flat timing), each with its record in runs/records/.
+# Not generated: a row and its record (runs/records/NNN-short-name.rst) are added when a run
+# decides something, failed runs too; 'python3 runs/records/index.py' (make test-runs-table)
+# checks the table against the records. runs/records/README.rst says how.
+# Columns:
+#   level         msm_tile, surat_msm, or both (flat timing across the hierarchy)
+#   stage         the stage whose figures the row gives (the furthest the run reached unless
+#                 its record says otherwise): synth floorplan place cts route eco final signoff
+#                 checks flat
+#   wns_ps        worst setup slack at SS (0.63 V, 100 C): flow excerpts' functional-mode line
+#                 (scan_en held low); eco: slow corner on extracted wires; signoff:
+#                 setup_slack_ns; flat: func at ss
+#   tns_ps        total negative setup slack at SS, where the same source states it
+#   hold_ps       worst hold slack as the source states it: flow excerpt's functional-mode line;
+#                 eco: the worse of its two corners; signoff: hold_slack_ns (all corners);
+#                 flat: the worse of func ss and ff
+#   grt_overflow  total overflow in the global router's final congestion report (GRT-0096)
+#   drc_count     violations left by the run's last detailed route (DRT-0199)
+#   die_area_um2  die width x height of the flow excerpt (sign-off rows: of the layout it read)
+#   cells         standard cells without taps and fillers (flow/lib/report_util.tcl), from the
+#                 excerpt of the row's stage or, for sign-off, of the layout it read
+#   commit        the commit that records the run (its excerpt, message or notes); the runs were
+#                 made on the working tree before that commit, as each record says
+#   date          of the run, UTC; with the time an excerpt states or a log was last written
+#   record        the run's record, relative to runs/
+#   result        what the run showed, in a few words
+# An empty cell means that no excerpt, log or commit message left that figure; none is estimated.
+level,stage,wns_ps,tns_ps,hold_ps,grt_overflow,drc_count,die_area_um2,cells,commit,date,record,result
+msm_tile,synth,-160.7,-31461.0,-15.0,,,,42700,59307a6,2026-12-22 00:53,records/001-lanes6-placed-stage-splits.rst,"LANES 6: 42,700 cells against 24,000 planned; LANES 3 chosen (beaa1d7)"
+msm_tile,place,-151.4,-25219.0,-8.2,,,10861.8,50593,59307a6,2026-12-22 01:25,records/001-lanes6-placed-stage-splits.rst,"LANES 6: setup misses in lanes, accumulator, weight former, basis"
+surat_msm,place,-128.5,-17309.7,25.8,,,156923.4,17817,59307a6,2026-12-22 01:31,records/001-lanes6-placed-stage-splits.rst,"LANES 6: setup misses in egress, bank controllers, pass control, grid port"
+msm_tile,place,141.4,0.0,-7.8,,,7700.1,29952,9db46ac,2026-12-22 02:21,records/001-lanes6-placed-stage-splits.rst,"LANES 3 with the tile's stages split: setup met"
+surat_msm,place,-2.2,-2.2,32.8,,,116634.6,18829,9db46ac,2026-12-22 02:38,records/001-lanes6-placed-stage-splits.rst,"LANES 3 with the splits: setup -2.2 ps"
+surat_msm,place,,,,,,,,7599426,2026-12-22,records/002-gridport-drain-select.rst,"one path at -55.6 ps through the drain read select (commit message only)"
+surat_msm,place,1.5,0.0,32.1,,,116634.6,18327,b6b85eb,2026-12-22 03:52,records/002-gridport-drain-select.rst,"placed setup met after the grid port's change"
+surat_msm,cts,-45.3,-151.8,-43.3,,,116634.6,29016,9db46ac,2026-12-22 02:41,records/003-first-routed-runs.rst,"first top clock tree: clk arrival spread 114.1 ps"
+msm_tile,final,60.4,0.0,-3.1,,,7700.1,31064,c48862f,2026-12-22 03:05,records/003-first-routed-runs.rst,"first routed tile: insertion 401 ps"
+surat_msm,final,29.1,0.0,-10.0,,,116634.6,30585,c48862f,2026-12-22 03:46,records/003-first-routed-runs.rst,"first routed top: skew across levels about 201 ps, insertion 671 ps"
+msm_tile,signoff,57.7,,0.5,,,7700.1,31064,2485964,2026-12-22,records/004-tile-first-signoff.rst,"SIGNOFF FAIL: ir 0.621%, clocks port skew 59.8 ps, electrical scan_out"
+surat_msm,cts,,,,,,,,b6b85eb,2026-12-22,records/005-top-cts-hold-rsz0060.rst,"stopped in hold repair at the register-file inputs (RSZ-0060)"
+surat_msm,cts,1.9,0.0,7.5,,,115934.3,23641,0829818,2026-12-22 07:05,records/005-top-cts-hold-rsz0060.rst,"rebuilt clock tree closes: clk arrival 496.4 to 546.3 ps"
+surat_msm,checks,,,,,,,,3836550,2026-12-22 05:14,records/006-checks-channel-width.rst,"FAIL channels.width: 12.042 um against 12 um"
+surat_msm,checks,,,,,,,,3fde79f,2026-12-22 07:44,records/006-checks-channel-width.rst,"PASS: channels 11.610 um"
+msm_tile,signoff,107.6,,0.3,,,7700.1,30929,939a0fa,2026-12-22,records/007-tile-signoff-pass.rst,"SIGNOFF PASS (26 checks): drop 0.428%, port skew 44.7 ps"
+surat_msm,final,39.6,0.0,-9.8,,,115934.3,24184,3fde79f,2026-12-22 07:37,records/008-top-first-signoff.rst,"top routed to GDS on the present RTL"
+surat_msm,signoff,39.6,,-8.9,,,115934.3,24184,920d4e4,2026-12-22,records/008-top-first-signoff.rst,"SIGNOFF FAIL: structure, crossings, ir 3.62%, hold -8.9 ps, clock slew 62.4 ps, slew 360.9 ps"
+both,flat,39.6,,-16.2,,,,,920d4e4,2026-12-22,records/008-top-first-signoff.rst,"FAIL: hold -16.2 ps at FF, -7.9 ps at SS; skew 84.6 ps"
+surat_msm,place,,,,,,,,1b8007d,2026-12-22 17:13,records/009-top-power-grid.rst,"PSM, first grid: 6.91% VDD, 4.36% VSS"
+surat_msm,place,,,,,,,,1b8007d,2026-12-22 17:14,records/009-top-power-grid.rst,"PSM, M7 and M8/M9 at 5.4 um: 1.64% VDD, 1.69% VSS"
+surat_msm,place,,,,,,,,1b8007d,2026-12-22 17:17,records/009-top-power-grid.rst,"PSM, and M6 over the register files: 1.44% VDD, 1.44% VSS; committed"
+msm_tile,eco,,,,,,,,ddf5550,2026-12-22,records/010-eco-changed-nets-route.rst,"route of the changed nets only did not converge: 440,000 violations at 60% of the first pass"
+msm_tile,eco,108.9,,13.0,,0,7700.1,,ddf5550,2026-12-22 17:49,records/011-eco-tile-test-round.rst,"fast hold +3.2 to +13.0 ps, 598 hold buffers, every net rerouted clean"
+surat_msm,eco,-65.5,-578.4,2.5,,0,115934.3,,64785c7,2026-12-22 18:34,records/012-eco-parasitics-source.rst,"no estimate before the extraction: slow setup -65.5 ps, fast hold +2.5 ps"
+surat_msm,eco,,,,,,,,64785c7,2026-12-22 18:42,records/013-eco-est0104.rst,"stopped: EST-0104 after the clock leaf copy"
+surat_msm,eco,,,,,,,,64785c7,2026-12-22 19:58,records/013-eco-est0104.rst,"second round on the ECO'd top stopped: EST-0104"
+surat_msm,eco,21.4,,0.3,,0,115934.3,,64785c7,2026-12-22 19:42,records/014-eco-top-first-signoff.rst,"estimate first, clock leaves last: slow setup +21.4 ps, fast hold +0.3 ps"
+surat_msm,signoff,21.4,,0.3,,,115934.3,,64785c7,2026-12-22 20:25,records/014-eco-top-first-signoff.rst,"SIGNOFF FAIL: router patches lost (routing, drc, lvs), clock slew 78.0 ps; drop 1.36%"
+msm_tile,final,107.6,0.0,0.1,0,0,7700.1,30929,3175c3f,2026-12-22 17:25,records/015-rebuild-signoff-pass.rst,"rebuild from an empty build folder"
+msm_tile,signoff,107.6,,0.3,,,7700.1,30929,3175c3f,2026-12-22 18:04,records/015-rebuild-signoff-pass.rst,"SIGNOFF PASS (27 checks)"
+surat_msm,final,19.3,0.0,8.1,0,0,115934.3,27579,3175c3f,2026-12-22 21:04,records/015-rebuild-signoff-pass.rst,"after the eco stage: fast hold -10.3 to +10.1 ps on extracted wires"
+surat_msm,signoff,19.3,,10.1,,,115934.3,27579,3175c3f,2026-12-22 21:42,records/015-rebuild-signoff-pass.rst,"SIGNOFF PASS (29 checks): drop 1.36% VDD, 1.17% VSS"
+both,flat,19.3,,-8.8,,,,,3175c3f,2026-12-22 21:14,records/015-rebuild-signoff-pass.rst,"FAIL: skew 105.2 ps against 100 ps; hold -8.8 ps at SS (u_tile3/rst_n)"
