@@ -152,3 +152,32 @@ Second review
      - A core reset invalidates both sets and selects set 0; START and DRAIN on an invalid set are
        refused until a LOAD of that set completes.
      - ``core_reset``; ``grid``
+
+Changes after RTL freeze
+========================
+
+Each RTL change after the freeze (commit 7568dc7) comes from a report, a review or a failing test,
+named in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - F-1
+     - Four-state simulation of the top (Surat-MSM four-state simulation, section Results): the
+       grid port's origin registers ``ld_org`` and ``dr_org`` had no reset and are loaded only when
+       a load or a drain starts, so after reset ``grid_ld_ready`` (compared against a bank index
+       that the origin flips) is unknown in four-state simulation, the first LOAD takes no word
+       and ``grid_dr_valid`` and ``apb_pslverr`` follow. In the device any value gives the same
+       behaviour; a chip-level four-state simulation would not start.
+     - medium
+     - Both registers take 0 under the core reset (``rtl/top/msm_gridport.sv``). The completion
+       toggle ``done_tgl_q`` keeps no reset by design (a core reset must never show as a
+       completion); the four-state bench sets it once after reset and says so.
+     - ``make test-fourstate`` (top, with ``done_tgl_q`` the only value set by the bench); the
+       bench and sign-off's function checks at the top

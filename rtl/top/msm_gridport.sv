@@ -113,7 +113,9 @@ module msm_gridport (
   end
 
   always_ff @(posedge clk) begin
-    if (ld_start) begin
+    if (!rst_core_n) begin
+      ld_org <= 3'd0;
+    end else if (ld_start) begin
       ld_org <= ld_origin;
     end
   end
@@ -162,7 +164,9 @@ module msm_gridport (
   end
 
   always_ff @(posedge clk) begin
-    if (dr_start) begin
+    if (!rst_core_n) begin
+      dr_org <= 3'd0;
+    end else if (dr_start) begin
       dr_org <= dr_origin;
     end
   end
