@@ -1,0 +1,5 @@
+# Planted fault for tests/test_targets.py: the queue RAM rotated (R90).
+proc surat_msm::place_queue { plan } {
+  variable queue_macro
+  surat_msm::place [surat_msm::inst $queue_macro] $msm::topplan::edge 90.0 R90
+}
