@@ -28,7 +28,9 @@ include $(ROOT)/flow/lib/flow.mk
 include $(ROOT)/tests/tests.mk
 include $(ROOT)/flow/lib/checks.mk
 include $(ROOT)/flow/lib/flat.mk
+include $(ROOT)/flow/lib/handoff.mk
 include $(ROOT)/tests/scan/scan.mk
+include $(ROOT)/tests/fourstate/fourstate.mk
 
 # The tile's abstract (LEF and Liberty) for the top: from the tile's database
 # after its clock tree (the top's tree builder balances the tile's clock pins
@@ -137,40 +139,77 @@ early-surat_msm:
 
 # ---------------------------------------------------------------------------
 # CI: both levels synthesised from a clean build of their own (build/ci, so
-# that the flow's databases stay), then signoff --early on each synthesised
-# netlist.
+# that the flow's databases stay); the tile floorplanned and placed (with its
+# own setup repair) and its views written from the placed database
+# (TILE_ABSTRACT_SOURCE = 3_place); then, in order:
 #
-# The top's run needs the tile's Liberty views: without them signoff takes
-# the tile as a black box with its RTL's ports and no arcs, and leaves every
-# path into and out of the eight tiles unjudged ('signoff help early'). So
-# the target also floorplans and places the tile (with its own setup repair)
-# and writes its views from the placed database (TILE_ABSTRACT_SOURCE =
-# 3_place), and points the top's run at them (-D tile, tile_slow, ...).
-# That placement is most of the target's time.
+# - signoff --early on the tile's placed database (3_place.odb): lock, SDC,
+#   constrained endpoints, exceptions and the taps ('signoff help early').
+#   Its output is kept in signoff-early/msm_tile.txt, and CI fails unless the
+#   run exits 0 and its last line is its pass verdict, SIGNOFF PARTIAL
+#   (flow/lib/checks/early_verdict.py);
+# - ci-targets: the floorplan and scan targets of the specification, on the
+#   placed tile and on both levels' flow settings (utilisation, keep-out, pin
+#   edges, macro orientation, scan chains, routing layers:
+#   flow/lib/checks/targets.py; Physical checks of the routed layouts,
+#   section "Targets at placement (CI)");
+#   report in build/ci/targets/summary.txt;
+# - signoff --early on the top's synthesised netlist, with the tile's placed
+#   views: without them signoff takes the tile as a black box with its RTL's
+#   ports and no arcs, and leaves every path into and out of the eight tiles
+#   unjudged ('signoff help early'), so the run points at them (-D tile,
+#   tile_slow, ...).
+#
+# The tile's placement is most of the target's time.
 # ---------------------------------------------------------------------------
 
 CI_BUILD := $(ROOT)/build/ci
 CI_FLOW := $(CI_BUILD)/flow
 CI_TILE := $(CI_FLOW)/msm_tile/results/asap7/msm_tile/base
 CI_TOP := $(CI_FLOW)/surat_msm/results/asap7/surat_msm/base
+CI_TARGETS := $(CI_BUILD)/targets
 ci_make = $(MAKE) --no-print-directory FLOW_BUILD=$(CI_FLOW) FLOW_RUNS=$(CI_BUILD)/runs
 
-.PHONY: ci-synth-early
+.PHONY: ci-synth-early ci-targets
 ci-synth-early:
 	rm -rf $(CI_BUILD)
-	@mkdir -p $(CI_BUILD)
+	@mkdir -p $(CI_BUILD)/signoff-early
 	@date +%s > $(CI_BUILD)/start
 	$(ci_make) msm_tile-synth surat_msm-synth
-	taskset -c $(FLOW_CPUS) signoff run signoff/msm_tile.toml -j $(FLOW_THREADS) \
-	  -D results=$(CI_TILE) --early $(CI_TILE)/1_2_yosys.v --out $(CI_BUILD)/signoff-early/msm_tile
 	@date +%s > $(CI_BUILD)/tile_views_start
 	$(ci_make) TILE_ABSTRACT_SOURCE=3_place msm_tile-abstract
 	@echo "ci: tile floorplan, placement and views took $$(( $$(date +%s) - $$(cat $(CI_BUILD)/tile_views_start) )) s"
+	taskset -c $(FLOW_CPUS) signoff run signoff/msm_tile.toml -j $(FLOW_THREADS) \
+	  -D results=$(CI_TILE) --early $(CI_TILE)/3_place.odb --out $(CI_BUILD)/signoff-early/msm_tile \
+	  | tee $(CI_BUILD)/signoff-early/msm_tile.txt
+	python3 flow/lib/checks/early_verdict.py $(CI_BUILD)/signoff-early/msm_tile.txt
+	$(MAKE) --no-print-directory ci-targets
 	taskset -c $(FLOW_CPUS) signoff run signoff/surat_msm.toml -j $(FLOW_THREADS) \
 	  -D results=$(CI_TOP) -D tile=$(CI_TILE) -D tile_slow=$(CI_TILE)/msm_tile_slow.lib \
 	  -D tile_typical=$(CI_TILE)/msm_tile_typ.lib -D tile_fast=$(CI_TILE)/msm_tile_fast.lib \
 	  --early $(CI_TOP)/1_2_yosys.v --out $(CI_BUILD)/signoff-early/surat_msm
 	@echo "ci: ci-synth-early took $$(( $$(date +%s) - $$(cat $(CI_BUILD)/start) )) s"
+
+# The targets on the CI build's placed tile (after ci-synth-early, which runs
+# it): placed.def and placed.block written from 3_place.odb in an OpenROAD
+# session (flow/lib/checks/placed_def.tcl), then flow/lib/checks/targets.py.
+ci-targets:
+	@test -f $(CI_TILE)/3_place.odb || { echo "ci-targets: no $(CI_TILE)/3_place.odb; run make ci-synth-early"; exit 1; }
+	rm -rf $(CI_TARGETS)
+	@mkdir -p $(CI_TARGETS)
+	cd $(ROOT) && TARGETS_ODB=$(CI_TILE)/3_place.odb TARGETS_OUT=$(CI_TARGETS) \
+	  taskset -c $(FLOW_CPUS) openroad -no_init -exit flow/lib/checks/placed_def.tcl \
+	  > $(CI_TARGETS)/placed_def.log 2>&1 || { tail -n 20 $(CI_TARGETS)/placed_def.log; exit 1; }
+	cd $(ROOT) && python3 flow/lib/checks/targets.py --root $(ROOT) \
+	  --def $(CI_TARGETS)/placed.def --block $(CI_TARGETS)/placed.block \
+	  --scan-chains $(CI_TILE)/scan_chains.txt --top-netlist $(CI_TOP)/1_2_yosys.v \
+	  --kit $(FLOW_HOME)/platforms/asap7 --out $(CI_TARGETS)
+
+# The target checks' and the verdict check's own tests (tests/test_targets.py):
+# each item fails on a planted bad input.
+.PHONY: test-targets
+test-targets:
+	cd $(ROOT) && FLOW_HOME=$(FLOW_HOME) python3 -m pytest -q -p no:cacheprovider tests/test_targets.py
 
 # ---------------------------------------------------------------------------
 # The top's bump pattern for sign-off's drop analysis: feed points on the M9
@@ -189,15 +228,38 @@ surat_msm-bumps:
 # three hours on 8 cores from an empty build folder.
 # ---------------------------------------------------------------------------
 
+# SIGNOFF_FLAGS adds flags to both full sign-off runs (--record writes their
+# figures to runs/signoff.csv; --release applies the release bars).
+SIGNOFF_FLAGS ?=
+
 .PHONY: results signoff-tile signoff-top
 signoff-tile: msm_tile-final
-	taskset -c $(FLOW_CPUS) signoff run signoff/msm_tile.toml -j $(FLOW_THREADS)
+	taskset -c $(FLOW_CPUS) signoff run signoff/msm_tile.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
 signoff-top: surat_msm-final surat_msm-bumps
-	taskset -c $(FLOW_CPUS) signoff run signoff/surat_msm.toml -j $(FLOW_THREADS)
+	taskset -c $(FLOW_CPUS) signoff run signoff/surat_msm.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
 results: msm_tile-final signoff-tile surat_msm-final surat_msm-bumps signoff-top
 	$(MAKE) flat
 	$(MAKE) checks scan-flush-tile scan-flush-top
 	$(MAKE) flat-check
+
+# ---------------------------------------------------------------------------
+# The project's sign-off (README): from the committed files, both levels to
+# GDS with the ECO stage, the full sign-off of both levels (figures recorded
+# in runs/signoff.csv), flat timing across the levels, the own physical
+# checks, the scan flush of both final netlists and the four-state
+# simulation. Fails when any of them fails. 'make release' is the same run
+# with sign-off's release bars, followed by the hand-off views.
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff release
+signoff:
+	@mkdir -p $(ROOT)/build && date +%s > $(ROOT)/build/signoff_start
+	$(MAKE) results SIGNOFF_FLAGS="--record $(SIGNOFF_FLAGS)"
+	$(MAKE) test-fourstate
+	@echo "signoff: all items passed in $$(( $$(date +%s) - $$(cat $(ROOT)/build/signoff_start) )) s"
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release"
+	$(MAKE) handoff
 
 # ---------------------------------------------------------------------------
 # Help
@@ -211,8 +273,12 @@ help:
 	@echo "  make msm_tile-abstract     tile LEF and Liberty for the top"
 	@echo "  make surat_msm-bumps       the top's bump pattern for sign-off (from its final DEF)"
 	@echo "  make results               every result: both levels, both sign-off runs, own analyses"
+	@echo "  make signoff               the project's sign-off: make results with the figures"
+	@echo "                             recorded, then the four-state simulation; fails on any miss"
+	@echo "  make release               make signoff with sign-off's release bars, then make handoff"
 	@echo "  make flat flat-check       flat timing across the hierarchy (doc/flat_timing.rst)"
 	@echo "  make checks                keep-out, channels, utilisation, SLVT (doc/checks.rst)"
+	@echo "  make handoff flat-views    hand-off views of both levels, and them against flat timing"
 	@echo "  make scan-flush-tile|-top  scan chain flush on the final netlists (doc/scan.rst)"
 	@echo "  make LEVEL-STAGE-accept    take a stage's present inputs as run (edits that"
 	@echo "                             cannot change its result), without running it"

@@ -205,3 +205,233 @@ Limits
 * Each session took 130 to 155 s and 3.3 to 3.4 GB (4 threads on 3 processors, about 208,000
   cells); of that, about 40 s reading the nine SPEFs and 50 s in the SDC, whose port budgets time
   the whole design twice for the mean clock arrival. ``make flat`` took under 10 minutes.
+
+Views against flat timing
+=========================
+
+The chip's owner times the chip with the top's Liberty view (``surat_msm_CORNER.lib``), and the
+flow and sign-off time the top with the tile's (``msm_tile_CORNER.lib``). ``make flat-views``
+(``flow/lib/flat_views.mk``) measures how far each view's setup and hold requirements are from
+flat timing of the routed design, at SS and FF, and judges them: a view kinder than flat timing by
+more than 5 ps at a pin, or a pin that flat timing constrains and the view does not, is a defect.
+It reads the hand-off's views, netlists and parasitics (Surat-MSM hand-off views; ``make
+handoff`` first).
+
+Method
+------
+
+``flow/lib/flat_views.tcl`` runs three OpenSTA sessions at each corner, all under one SDC: the
+top's hand-off SDC of mode func with its reference pins left out, so that every port budget counts
+from the clock's edge at the port (``build/flat/views/compare.sdc``; the slacks are therefore not
+the block's own, only their differences count). Clock reconvergence pessimism removal is off in
+every session, so that a required time at a pin does not depend on where the path starts; the
+other settings are flat timing's (propagated clocks, on-chip variation, recovery/removal and clock
+gating checks, the clock gates' mended Liberty).
+
+``flat``
+    both levels' netlists and parasitics, loaded by flat timing's own procedure (``flat::load``
+    of ``flow/lib/flat_timing.tcl``);
+``top_view``
+    a netlist with one instance of the top's view (``flow/lib/flat_views.py wrapper``);
+``tile_view``
+    the top's netlist and parasitics with the tile's view for the eight tiles, as the flow and
+    sign-off time the top.
+
+``surat_msm`` view: the worst setup and hold slack of each port (paths from an input, to an
+output) in ``top_view`` against ``flat``; the difference view minus flat is how much kinder the
+view is. A port that reaches no cell or is held constant has no path. The clock: the view's clock
+tree path on ``clk`` against the flat latencies, counted from the clock port's own arrival.
+
+``msm_tile`` view: at each pin of each tile, the worst slack of the paths through it, in
+``tile_view`` (at the view's input pin; over the top's loads of an output) against ``flat`` (over
+the tile's own loads of an input's net, the top's loads of an output's net). The requirement is
+given in the view's frame: for an input, the setup or hold time at the pin against the tile's
+clock pin, the view's from its Liberty and flat's as the view's plus the difference of the
+slacks; for an output, the clock-to-output at the pin (latest for setup, earliest for hold). The
+view's setup and hold times are also derived from the ``tile_view`` session's arrivals and
+slacks and must equal the Liberty's within 0.5 ps, which checks the frame. The clock: the view's
+clock tree path against each tile's register latencies less the arrival at its clock pin.
+
+``flow/lib/flat_views.py compare`` writes ``build/flat/views/views.txt`` (the tables),
+``pins_ss.tsv`` and ``pins_ff.tsv`` (every pin and check) and the excerpt
+``runs/flat/views.txt`` (generated). It exits with 1 on a defect, and when a session's file is
+missing, truncated, holds an error or a line it cannot read, or a figure is missing.
+``tests/test_flat_views.py`` (``make test-flat-views``) runs it on planted sessions
+(``tests/cases/flat_views/``): a good set passes; a tile view kinder by 10.1 ps, a top view kinder
+by 11.0 ps and an arc missing from a view are defects; a truncated or unreadable session, an
+error record, a session whose arrivals contradict the Liberty, a missing session and a view
+without a clock tree path fail.
+
+Each flat session took about 70 s, each view session 4 to 12 s; ``make flat-views`` took
+2 minutes 51 seconds.
+
+Results
+-------
+
+From ``make flat-views`` of 2026-12-22 (23:40 UTC) on the hand-off of the final databases of the
+rebuild at commit 64785c7 (results committed in 3175c3f; tile of 17:23 UTC, top of 21:00 UTC).
+Figures in ps; "kinder" is the largest of view minus flat slack over the group's pins.
+
+Largest differences:
+
+=========  ======  ======================================  ======================================
+view       corner  setup                                   hold
+=========  ======  ======================================  ======================================
+surat_msm  SS      +81.8 at ``apb_presetn``                +283.1 at ``res_data[39]``
+surat_msm  FF      +62.1 at ``apb_presetn``                +203.3 at ``res_data[39]``
+msm_tile   SS      +50.2 at ``u_tile1/cfg_parity[1]``      +45.3 at ``u_tile3/rd_data[13]``
+msm_tile   FF      +45.2 at ``u_tile3/stall``              +24.9 at ``u_tile3/rd_data[13]``
+=========  ======  ======================================  ======================================
+
+Both views are defects at both corners: at SS 327 of the top's ports are kinder for setup and 398
+for hold, and 1,583 tile pins (of the eight tiles) for setup and 1,081 for hold; at FF 281, 334,
+1,012 and 1,022. The most pessimistic pins: -61.8 ps (setup, ``grid_ld_data[17]``, SS) at the top,
+-40.0 ps (hold, ``u_tile3/stall``, SS) at the tiles.
+
+``surat_msm`` view, kinder by (setup / hold):
+
+====================  ==============  ==============
+port group            SS              FF
+====================  ==============  ==============
+part_* in             32.0 / 42.4     21.1 / 26.7
+part_* out            7.3 / 150.9     4.2 / 70.3
+grid_* in             25.4 / 97.0     16.6 / 54.6
+grid_* out            13.2 / 107.6    13.7 / 51.7
+res_* in              33.9 / 40.2     23.9 / 25.5
+res_* out             14.5 / 283.1    12.5 / 203.3
+apb_* in              17.1 / 24.1     11.2 / 12.1
+apb_* out             11.6 / 9.4      5.1 / 7.5
+scan_* in             53.7 / 79.8     40.6 / 46.1
+scan_* out            36.5 / 18.0     31.6 / 10.9
+rst_n, apb_presetn    81.8 / none     62.1 / none
+====================  ==============  ==============
+
+Unconnected ports (12 of ``apb_*``, 31 of ``part_data``), 5 of ``res_data`` and ``scan_en`` (held
+at 0) have no path. The resets' figures are the view's rendering of a path delay
+(``set_max_delay -ignore_clock_latency``) as a setup arc against the clock. The clock: the view's clock tree path on ``clk`` is 181.6 to 519.8 ps at SS
+(133.0 to 358.6 at FF); flat, the top's registers and memory clock pins lie at 403.9 to 557.4 ps
+(259.3 to 382.0), every flip-flop of both levels at 373.7 to 536.7 ps (245.5 to 382.0). The
+view's earliest figure is a tile clock pin; its latest falls 17 ps before the latest flip-flop at
+SS.
+
+``msm_tile`` view, at the eight tiles' pins, kinder by (setup / hold):
+
+=================  ==============  ==============
+pin group          SS              FF
+=================  ==============  ==============
+stall in           43.4 / -6.6     45.2 / -2.2
+op_* in            44.5 / 40.8     28.1 / 22.4
+cfg_parity in      50.2 / 26.5     29.4 / 15.5
+rd_data in         29.5 / 45.3     13.9 / 24.9
+rst_sync_n in      27.1 / 34.1     12.7 / 17.4
+scan_in in         45.1 / 40.9     32.9 / 23.2
+rd_* out           26.7 / 14.9     14.9 / 8.0
+acc_* out          26.3 / 14.3     14.5 / 8.0
+psum_* out         26.3 / 21.3     15.1 / 11.1
+scan_out out       28.4 / 12.9     17.8 / 6.7
+=================  ==============  ==============
+
+``scan_en`` is held at 0 in mode func and has no path; seven ``psum_*`` outputs are unconnected.
+
+Per tile, the flat setup and hold time at the inputs at SS (the largest over each group's pins,
+in the view's frame), against the view's:
+
+=============  =====  ======  ======  ======  ======  ======  ======  ======  ======
+group          check  view    tile0   tile1   tile2   tile3   tile4   tile5   tile6   tile7
+=============  =====  ======  ======  ======  ======  ======  ======  ======  ======
+stall          setup  79.8    90.3    87.5    92.1    123.2   80.9    77.1    90.5    94.3
+stall          hold   -43.1   -69.1   -61.0   -68.3   -83.1   -53.2   -49.7   -66.2   -72.2
+op_*           setup  48.6    72.1    89.6    89.7    72.8    84.4    90.4    90.3    90.4
+op_*           hold   117.3   135.3   115.3   118.1   147.0   123.2   121.8   118.8   124.8
+cfg_parity     setup  -71.8   -29.3   -21.6   -36.7   -52.1   -29.4   -29.8   -38.1   -37.5
+cfg_parity     hold   110.6   133.3   121.4   122.6   135.7   122.3   125.3   121.7   120.6
+rd_data        setup  -38.4   -22.8   -10.2   -9.4    -28.8   -12.2   -11.1   -12.6   -11.0
+rd_data        hold   139.2   174.2   160.2   160.6   181.1   159.7   159.0   161.8   162.2
+rst_sync_n     setup  -120.2  -103.3  -98.0   -97.2   -115.0  -94.8   -96.4   -105.2  -93.1
+rst_sync_n     hold   154.0   172.4   166.7   165.5   188.2   167.8   169.1   176.8   164.8
+scan_in        setup  -69.9   -65.3   -53.7   -56.3   -71.0   -24.8   -48.2   -52.1   -49.3
+scan_in        hold   115.4   149.2   136.0   136.0   156.3   117.2   129.4   128.4   132.4
+=============  =====  ======  ======  ======  ======  ======  ======  ======  ======
+
+At FF the same pattern, smaller: for example ``op_*`` setup 27.7 in the view against 39.1 to
+48.3, ``rd_data`` hold 95.3 against 106.7 to 119.0, ``stall`` setup 40.9 against 43.2 to 86.1
+(``u_tile3``). The tile's internal clock latency behind its clock pin: the view's clock tree path
+186.3 to 248.0 ps at SS; flat 179.4 to 267.0 ps in ``u_tile1`` and ``u_tile4`` to ``u_tile7``,
+191.7 to 280.4 in ``u_tile0`` and 197.1 to 288.5 in ``u_tile3`` (114.3 to 139.0 against up to
+159.9 at FF).
+
+Causes
+------
+
+Separate sessions, not part of ``make flat-views``, timed the tile alone (its netlist and
+parasitics under its hand-off SDC of mode func without reference pins) against a wrapper of its
+view at SS, with and without the SDC's derates, and with a view written without driving cells
+(below). They separate four causes:
+
+* The SDC's driving cell on the data inputs is counted into the view's input arcs
+  (``write_timing_model`` includes a port's driving cell in every arc from it), and the level
+  above counts its own driver again: without derates the tile's inputs came out 4 to 26 ps
+  pessimistic for setup and 7 to 26 ps kind for hold (``rd_data`` the widest). At the top the SDC's buffer drives up to 24 fF at
+  a port (63.8 ps into ``grid_ld_data[8]`` at SS), which is the bulk of the top's input hold
+  figures. With the driving cells left out of the view (20 ps of input transition instead), the
+  tile's inputs came within -0.2 to 6.9 ps for setup and -1.6 to 4.0 ps for hold of flat timing,
+  without derates.
+* ``write_timing_model`` sets the SDC's derates aside while it writes the view, so the 5% of
+  on-chip variation on the tile's internal clock and data paths is missing from its setup and hold
+  arcs: 12 to 21 ps kinder for setup and 13 to 17 ps for hold at the tile's inputs at SS (1 to
+  2 ps at ``stall``, which reaches the clock gate at the clock entry). The same holds for the top's
+  view, and its memories' 10%.
+* The view carries one clock-to-output delay, the latest, which also stands for the earliest: the
+  tile's outputs were 11 to 21 ps kind for hold alone; at the top, ``res_data`` 283 ps (in flat
+  timing at SS its earliest arrival at ``res_data[39]`` is about 400 ps before its latest),
+  ``part_ready`` 151 ps, ``grid_ld_ready`` 108 ps.
+* In the top, the tile pins see slews that the views' scalar arcs, written at a buffer's slew and
+  an ideal clock edge, do not follow: 100 to 330 ps at data inputs and, at the clock pins, 105 ps
+  at ``u_tile0`` and 199 ps at ``u_tile3`` at SS (the others 17 to 23 ps; ``tile_view`` session,
+  the view's pin capacitance). A slow data edge lengthens the tile's first stages, which makes
+  flat setup worse; a slow clock edge delays the tile's registers (the internal latencies above),
+  which makes flat hold worse. A tile view written with 300 ps of input transition came within 8
+  to 23 ps for setup in the top at SS (against 35 to 55 ps with 20 ps), and 39 to 73 ps kinder
+  for hold: setup and hold arcs need different slews.
+
+The hold miss of flat timing at ``u_tile3/rst_n$_DFF_P_/SI`` (-8.8 ps at SS) is a path inside the
+tile, from a register behind the stall gate to the reset input register on the free clock branch,
+both clocked through the tile's clock pin. A view has no arc for a path between two registers of
+the block, so neither view can show it; the top's timing with the tile's view passes it. Its
+cause is the same slow clock edge at ``u_tile3``'s clock pin: 188.7 ps of slew at the stall gate's
+clock pin inside the tile in flat timing, where the tile's own timing, with its SDC's buffer on
+the clock, passes with +0.3 ps.
+
+What would bring the views closer (proposed, not applied: ``flow/lib/abstract.tcl`` is an input
+of the flow):
+
+* In ``flow/lib/abstract.tcl``, read the SDC without its driving cells and give the inputs a
+  transition instead; measured above on the tile (``MSM_VIEW_INPUT_SLEW`` 20 ps)::
+
+     # No driving cell in a view: write_timing_model counts a port's driving cell
+     # into every arc from that port, and the level above drives each pin with its
+     # own cells. The SDC's set_driving_cell is left out while it is read; the
+     # inputs get a transition instead (ps).
+     rename ::set_driving_cell ::msm_abstract_set_driving_cell
+     proc ::set_driving_cell { args } { }
+     read_sdc $::env(MSM_SDC_FILE)
+     rename ::set_driving_cell {}
+     rename ::msm_abstract_set_driving_cell ::set_driving_cell
+     set data_inputs [all_inputs -no_clocks]
+     set_input_transition $::env(MSM_VIEW_INPUT_SLEW) $data_inputs
+     foreach port [all_inputs] {
+       if { $port ni $data_inputs } {
+         set_input_transition $::env(MSM_VIEW_CLOCK_SLEW) $port
+       }
+     }
+
+  in place of its ``read_sdc $::env(MSM_SDC_FILE)``, with the two slews set by the Makefile's
+  ``tile_abstract`` (20 ps each in the measurement; the view it wrote was the same as with one
+  transition on every input).
+* Setup arcs at the slowest input slew that the level above keeps, hold arcs at a fast one: two
+  ``write_timing_model`` runs in the session, the setup groups of the first merged into the second.
+* The derates and the earliest clock-to-output cannot come through ``write_timing_model``: the
+  level above needs a margin for them (for the tiles, in the order of 20 ps of setup and hold at
+  SS), or times those paths flat, as this document does.
+* The slow clock edges at ``u_tile0`` and ``u_tile3`` are the top's clock tree's: the nets that
+  feed those two clock pins.

@@ -34,4 +34,10 @@ test-units:
 test-flat-summary:
 	cd $(ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_flat_summary.py
 
-ci: test-model test-bench test-lanes test-units checks-test test-flat-summary signoff-function ci-synth-early
+# The table of runs (runs/runs.csv) against the run records (runs/records/index.py), and the
+# checker on planted bad tables (tests/cases/runs_table).
+.PHONY: test-runs-table
+test-runs-table:
+	cd $(ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_runs_table.py
+
+ci: test-model test-bench test-lanes test-units checks-test test-flat-summary test-runs-table test-targets test-flat-views test-fourstate signoff-function ci-synth-early

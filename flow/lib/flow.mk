@@ -41,11 +41,12 @@ orfs = cd $(ROOT) && env $(4) taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directo
 # and stage. $(1) is the level.
 flow_sdc = $(ROOT)/constraints/$(1).func.sdc
 flow_rtl = $(shell python3 $(FLOW_LIB)/design_files.py $(1))
-# The report scripts (report*.tcl), the abstract's (abstract.tcl) and the
-# flat timing analysis (flat*.tcl) only read a stage's database, so they are
-# no stage's input; the ECO's (eco*.tcl) are the eco stage's alone.
+# The report scripts (report*.tcl), the abstract's (abstract.tcl), the flat
+# timing analysis (flat*.tcl) and the hand-off views (handoff*.tcl) only read
+# a stage's database, so they are no stage's input; the ECO's (eco*.tcl) are
+# the eco stage's alone.
 flow_common = $(ROOT)/flow/$(1)/config.mk $(call flow_sdc,$(1)) \
-	$(sort $(filter-out $(FLOW_LIB)/report% $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/flat% $(FLOW_LIB)/eco%,\
+	$(sort $(filter-out $(FLOW_LIB)/report% $(FLOW_LIB)/abstract.tcl $(FLOW_LIB)/flat% $(FLOW_LIB)/eco% $(FLOW_LIB)/handoff%,\
 	  $(wildcard $(FLOW_LIB)/*.tcl)) \
 	$(wildcard $(FLOW_LIB)/hooks/*.tcl $(ROOT)/flow/$(1)/setup.tcl))
 # Synthesis reads the clock period from synth.mk, not from the SDC, so the SDC

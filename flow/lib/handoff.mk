@@ -1,0 +1,230 @@
+# Surat-MSM flow library, make part: the hand-off views of both levels from
+# their final databases (doc/handoff.rst). Included by the project's Makefile
+# after flow/lib/flow.mk.
+#
+#   make handoff       every view of msm_tile and surat_msm into
+#                      HANDOFF_OUT/LEVEL/, then the checks and
+#                      HANDOFF_OUT/MANIFEST.txt (flow/lib/handoff_check.py);
+#                      fails when a view is missing or empty, does not read
+#                      in OpenROAD, or breaks a check
+#
+# The inputs are copied first from HANDOFF_FLOW_BUILD (the flow's build, by
+# default the live one) into HANDOFF_WORK, which is ORFS's WORK_HOME for the
+# hand-off's own sessions; the flow's build is only read. Per level:
+#
+#   LEVEL.gds              final stream; the top's with the tile in
+#                          (flow/lib/handoff_gds.py)
+#   LEVEL.lef              abstract (flow/lib/handoff_physical.tcl,
+#                          flow/lib/handoff_lef.py)
+#   LEVEL.v                final netlist, scan chains in; scan_chains.txt
+#   LEVEL.pwr.v            netlist with supply connections, for LVS
+#                          (flow/lib/handoff_physical.tcl, flow/lib/handoff_pwr.py)
+#   LEVEL.spef             extracted parasitics (one RC corner)
+#   LEVEL.MODE.sdc         constraints of each mode (flow/lib/handoff_sdc.tcl,
+#                          flow/lib/handoff_sdc.py)
+#   LEVEL_CORNER.lib       Liberty timing view of each corner
+#                          (flow/lib/abstract.tcl, one corner a session)
+
+HANDOFF_ROOT := $(or $(ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
+HANDOFF_FLOW_BUILD ?= $(or $(FLOW_BUILD),$(HANDOFF_ROOT)/build/flow)
+HANDOFF_OUT ?= $(HANDOFF_ROOT)/build/handoff
+HANDOFF_WORK ?= $(HANDOFF_OUT)/work
+HANDOFF_CPUS ?= 11-14
+HANDOFF_THREADS ?= 4
+# A Python with KLayout's module, for the GDS.
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_FLOW_HOME = $(or $(FLOW_HOME),/opt/orfs/flow)
+
+HANDOFF_LEVELS := msm_tile surat_msm
+HANDOFF_MODES := func scan_shift
+# ORFS corners: slow (SS), typ (TT), fast (FF).
+HANDOFF_CORNERS := slow typ fast
+# The top's supply pins: the stripes of its M8/M9 mesh, where the chip joins
+# it; the abstract leaves those layers unobstructed.
+HANDOFF_SUPPLY_LAYERS_surat_msm := M8 M9
+# Hardened blocks whose GDS must be in the level's stream.
+HANDOFF_BLOCKS_surat_msm := msm_tile
+# The top's views are written from its hand-off SDC of mode func without a
+# driving cell on the clocks (handoff_sdc.py --view); the tile's from its
+# project SDC with MSM_VIEW, as the flow writes them (flow/lib/abstract.tcl).
+HANDOFF_VIEW_SDC_surat_msm := $(HANDOFF_WORK)/sdc/surat_msm.func.view.sdc
+
+handoff_results = $(HANDOFF_WORK)/$(1)/results/asap7/$(1)/base
+handoff_flow_results = $(abspath $(HANDOFF_FLOW_BUILD))/$(1)/results/asap7/$(1)/base
+
+# ORFS for one level on the hand-off's work folder:
+# $(call handoff_orfs,LEVEL,TARGET,VARIABLES,ENVIRONMENT,LOG)
+define handoff_orfs
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@echo "handoff: $(strip $(5)) (log $(HANDOFF_WORK)/logs/$(strip $(5)).log)"
+	@cd $(HANDOFF_ROOT) && env $(4) taskset -c $(HANDOFF_CPUS) $(MAKE) --no-print-directory \
+	  -f $(HANDOFF_FLOW_HOME)/Makefile DESIGN_CONFIG=$(HANDOFF_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(HANDOFF_WORK)/$(1) FLOW_VARIANT=base NUM_CORES=$(HANDOFF_THREADS) \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(3) $(2) > $(HANDOFF_WORK)/logs/$(strip $(5)).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/logs/$(strip $(5)).log; echo "handoff: $(strip $(5)) failed"; exit 1; }
+endef
+
+# Copy one input, keeping its date; kept only when the original's date and
+# size did not change during the copy (the flow may be writing it) and, for a
+# text file, its end is the format's end. $(call handoff_copy,ROLE,SOURCE,COPY,END or empty)
+define handoff_copy
+	@mkdir -p $(dir $(3))
+	@test -s $(2) || { echo "handoff: $(2) is missing or empty"; exit 1; }
+	@for try in 1 2 3 4 5 6; do \
+	  before=$$(stat -c '%Y %s' $(2)); \
+	  cp -p $(2) $(3).tmp; \
+	  after=$$(stat -c '%Y %s' $(2)); \
+	  if [ "$$before" = "$$after" ] && { [ -z '$(4)' ] || tail -n 5 $(3).tmp | grep -q '^$(4)'; }; then \
+	    mv $(3).tmp $(3); break; \
+	  fi; \
+	  echo "handoff: $(2) is being written; trying again in 30 s"; rm -f $(3).tmp; sleep 30; \
+	done; \
+	test -f $(3) || { echo "handoff: no complete copy of $(2)"; exit 1; }
+	@printf '%s\t%s\t%s\t%s\n' $(1) $(abspath $(2)) \
+	  "$$(date -u -r $(2) '+%Y-%m-%d %H:%M:%S UTC')" "$$(stat -c %s $(2))" >> $(HANDOFF_WORK)/inputs.tsv
+endef
+
+.PHONY: handoff handoff-inputs handoff-collect handoff-check \
+	$(foreach l,$(HANDOFF_LEVELS),handoff-sdc-$(l) handoff-views-$(l) handoff-physical-$(l) \
+	  handoff-gds-$(l) $(addprefix handoff-sdc-$(l)-,$(HANDOFF_MODES)) \
+	  $(addprefix handoff-view-$(l)-,$(HANDOFF_CORNERS)))
+
+handoff: handoff-check
+
+# The inputs of one level. $(call handoff_copy_level,LEVEL)
+define handoff_copy_level
+	$(call handoff_copy,$(1)_database,$(call handoff_flow_results,$(1))/6_final.odb,$(call handoff_results,$(1))/6_final.odb,)
+	$(call handoff_copy,$(1)_netlist,$(call handoff_flow_results,$(1))/6_final.v,$(call handoff_results,$(1))/6_final.v,endmodule)
+	$(call handoff_copy,$(1)_spef,$(call handoff_flow_results,$(1))/6_final.spef,$(call handoff_results,$(1))/6_final.spef,\*END)
+	$(call handoff_copy,$(1)_gds,$(call handoff_flow_results,$(1))/6_final.gds,$(call handoff_results,$(1))/6_final.gds,)
+	$(call handoff_copy,$(1)_scan_chains,$(call handoff_flow_results,$(1))/scan_chains.txt,$(call handoff_results,$(1))/scan_chains.txt,)
+endef
+
+handoff-inputs:
+	@rm -rf $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_WORK)
+	@date +%s > $(HANDOFF_WORK)/started
+	@printf '# Inputs of make handoff, copied by flow/lib/handoff.mk (generated).\n# role\toriginal\tmodified\tbytes\n' \
+	  > $(HANDOFF_WORK)/inputs.tsv
+	@echo "handoff: copying the final databases from $(HANDOFF_FLOW_BUILD)"
+	$(call handoff_copy_level,msm_tile)
+	$(call handoff_copy_level,surat_msm)
+	@# The tile's views that the top was built with, to compare with the hand-off's.
+	$(call handoff_copy,msm_tile_flow_lef,$(call handoff_flow_results,msm_tile)/msm_tile.lef,$(HANDOFF_WORK)/reference/msm_tile/msm_tile.lef,)
+	$(call handoff_copy,msm_tile_flow_lib,$(call handoff_flow_results,msm_tile)/msm_tile_slow.lib,$(HANDOFF_WORK)/reference/msm_tile/msm_tile_slow.lib,)
+	$(call handoff_copy,msm_tile_flow_lib,$(call handoff_flow_results,msm_tile)/msm_tile_typ.lib,$(HANDOFF_WORK)/reference/msm_tile/msm_tile_typ.lib,)
+	$(call handoff_copy,msm_tile_flow_lib,$(call handoff_flow_results,msm_tile)/msm_tile_fast.lib,$(HANDOFF_WORK)/reference/msm_tile/msm_tile_fast.lib,)
+
+# Constraints of one mode: the project's SDC in sign-off's state, resolved on
+# the routed database (all three corners), written as the hand-off SDC, then
+# read back in a fresh session. The top's sessions read the tile's views.
+handoff_sdc_state = $(HANDOFF_WORK)/sdc/$(1).$(2)
+define handoff_sdc_rules
+handoff-sdc-$(1)-$(2): handoff-inputs $(if $(filter surat_msm,$(1)),handoff-views-msm_tile)
+	@mkdir -p $(HANDOFF_WORK)/sdc
+	$(call handoff_orfs,$(1),run,RUN_SCRIPT=$(HANDOFF_ROOT)/flow/lib/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_sdc_resolve_$(2) CORNERS='$(HANDOFF_CORNERS)',\
+	  HANDOFF_SDC_STEP=resolve HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1).$(2).sdc \
+	  HANDOFF_SDC_DUMP=$(call handoff_sdc_state,$(1),$(2)).state.sdc \
+	  HANDOFF_SDC_FACTS=$(call handoff_sdc_state,$(1),$(2)).facts.json HANDOFF_ROOT=$(HANDOFF_ROOT),\
+	  $(1)_sdc_resolve_$(2))
+	@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_sdc.py --sdc constraints/$(1).$(2).sdc \
+	  --facts $(call handoff_sdc_state,$(1),$(2)).facts.json --level $(1) --mode $(2) \
+	  --out $(call handoff_sdc_state,$(1),$(2)).sdc
+	$(call handoff_orfs,$(1),run,RUN_SCRIPT=$(HANDOFF_ROOT)/flow/lib/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_sdc_check_$(2) CORNERS='$(HANDOFF_CORNERS)',\
+	  HANDOFF_SDC_STEP=check HANDOFF_SDC=$(call handoff_sdc_state,$(1),$(2)).sdc \
+	  HANDOFF_SDC_DUMP=$(call handoff_sdc_state,$(1),$(2)).check.sdc HANDOFF_ROOT=$(HANDOFF_ROOT),\
+	  $(1)_sdc_check_$(2))
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(foreach m,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(l),$(m)))))
+
+# The modes one after another (a session a mode), and for the top the SDC of
+# its views.
+define handoff_sdc_level_rules
+handoff-sdc-$(1): $(addprefix handoff-sdc-$(1)-,$(HANDOFF_MODES))
+	$(if $(HANDOFF_VIEW_SDC_$(1)),@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_sdc.py --view \
+	  --sdc constraints/$(1).func.sdc --facts $(call handoff_sdc_state,$(1),func).facts.json \
+	  --level $(1) --mode func --out $(HANDOFF_VIEW_SDC_$(1)))
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_level_rules,$(l))))
+handoff-sdc-surat_msm-scan_shift: handoff-sdc-surat_msm-func
+handoff-sdc-msm_tile-scan_shift: handoff-sdc-msm_tile-func
+
+# Liberty view of one corner: flow/lib/abstract.tcl on the final database, the
+# corner alone in the session. The top's sessions read the tile's hand-off
+# views of their corner. The corners of a level run one after another (each
+# session also writes the level's LEF beside the views).
+handoff_prev_corner_typ = slow
+handoff_prev_corner_fast = typ
+define handoff_view_rules
+handoff-view-$(1)-$(2): handoff-inputs $(if $(HANDOFF_VIEW_SDC_$(1)),handoff-sdc-$(1) handoff-views-msm_tile) \
+		$(if $(handoff_prev_corner_$(2)),handoff-view-$(1)-$(handoff_prev_corner_$(2)))
+	$(call handoff_orfs,$(1),run,RUN_SCRIPT=$(HANDOFF_ROOT)/flow/lib/abstract.tcl \
+	  RUN_LOG_NAME_STEM=handoff_abstract_$(2) CORNERS=$(2) \
+	  $(if $(HANDOFF_VIEW_SDC_$(1)),MSM_SDC_FILE=$(HANDOFF_VIEW_SDC_$(1))),\
+	  MSM_ABSTRACT_SOURCE=6_final,$(1)_view_$(2))
+	@test -s $(call handoff_results,$(1))/$(1)_$(2).lib || { echo "handoff: no $(1)_$(2).lib"; exit 1; }
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rules,$(l),$(c)))))
+$(foreach l,$(HANDOFF_LEVELS),$(eval handoff-views-$(l): $(addprefix handoff-view-$(l)-,$(HANDOFF_CORNERS))))
+
+# LEF abstract and the netlist with supply connections.
+define handoff_physical_rules
+handoff-physical-$(1): handoff-inputs $(if $(filter surat_msm,$(1)),handoff-views-msm_tile)
+	$(call handoff_orfs,$(1),run,RUN_SCRIPT=$(HANDOFF_ROOT)/flow/lib/handoff_physical.tcl \
+	  RUN_LOG_NAME_STEM=handoff_physical,\
+	  HANDOFF_PHYSICAL_OUT=$(HANDOFF_WORK)/phys HANDOFF_SUPPLY_LAYERS='$(HANDOFF_SUPPLY_LAYERS_$(1))',\
+	  $(1)_physical)
+	@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_lef.py --lef $(HANDOFF_WORK)/phys/$(1).abstract.lef \
+	  --facts $(HANDOFF_WORK)/phys/$(1).physical.json --free-layers '$(HANDOFF_SUPPLY_LAYERS_$(1))' \
+	  --out $(HANDOFF_WORK)/phys/$(1).lef
+	@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_pwr.py --netlist $(HANDOFF_WORK)/phys/$(1).pwr.raw.v \
+	  --top $(1) --out $(HANDOFF_WORK)/phys/$(1).pwr.v
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_physical_rules,$(l))))
+
+# GDS: the final stream, with the blocks' own GDS merged in where missing.
+define handoff_gds_rules
+handoff-gds-$(1): handoff-inputs
+	@mkdir -p $(HANDOFF_WORK)/gds
+	@cd $(HANDOFF_ROOT) && taskset -c $(HANDOFF_CPUS) $(HANDOFF_PYTHON) flow/lib/handoff_gds.py --level $(1) \
+	  --gds $(call handoff_results,$(1))/6_final.gds \
+	  $(foreach b,$(HANDOFF_BLOCKS_$(1)),--block $(b)=$(call handoff_results,$(b))/6_final.gds) \
+	  --out $(HANDOFF_WORK)/gds/$(1).gds --facts $(HANDOFF_WORK)/gds/$(1).gds.json
+endef
+$(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_gds_rules,$(l))))
+
+# Each level's views into HANDOFF_OUT/LEVEL/.
+handoff-collect: $(foreach l,$(HANDOFF_LEVELS),handoff-sdc-$(l) handoff-views-$(l) \
+		handoff-physical-$(l) handoff-gds-$(l))
+	@$(foreach l,$(HANDOFF_LEVELS),\
+	  rm -rf $(HANDOFF_OUT)/$(l) && mkdir -p $(HANDOFF_OUT)/$(l) && \
+	  cp $(HANDOFF_WORK)/gds/$(l).gds $(HANDOFF_OUT)/$(l)/$(l).gds && \
+	  cp $(HANDOFF_WORK)/phys/$(l).lef $(HANDOFF_OUT)/$(l)/$(l).lef && \
+	  cp $(HANDOFF_WORK)/phys/$(l).pwr.v $(HANDOFF_OUT)/$(l)/$(l).pwr.v && \
+	  cp $(call handoff_results,$(l))/6_final.v $(HANDOFF_OUT)/$(l)/$(l).v && \
+	  cp $(call handoff_results,$(l))/6_final.spef $(HANDOFF_OUT)/$(l)/$(l).spef && \
+	  cp $(call handoff_results,$(l))/scan_chains.txt $(HANDOFF_OUT)/$(l)/scan_chains.txt && \
+	  $(foreach m,$(HANDOFF_MODES),cp $(call handoff_sdc_state,$(l),$(m)).sdc $(HANDOFF_OUT)/$(l)/$(l).$(m).sdc && ) \
+	  $(foreach c,$(HANDOFF_CORNERS),cp $(call handoff_results,$(l))/$(l)_$(c).lib $(HANDOFF_OUT)/$(l)/$(l)_$(c).lib && ) \
+	  true && ) true
+	@echo "handoff: views in $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_LEVELS))"
+
+handoff-check: handoff-collect
+	@tech_lef=$$($(MAKE) --no-print-directory -s -f $(HANDOFF_FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(HANDOFF_ROOT)/flow/msm_tile/config.mk WORK_HOME=$(HANDOFF_WORK)/msm_tile \
+	  FLOW_VARIANT=base print-TECH_LEF | sed -n 's/^TECH_LEF: *//p'); \
+	rcx=$$($(MAKE) --no-print-directory -s -f $(HANDOFF_FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(HANDOFF_ROOT)/flow/msm_tile/config.mk WORK_HOME=$(HANDOFF_WORK)/msm_tile \
+	  FLOW_VARIANT=base print-RCX_RULES | sed -n 's/^RCX_RULES: *//p'); \
+	test -n "$$tech_lef" -a -n "$$rcx" || { echo "handoff: ORFS gave no TECH_LEF or RCX_RULES"; exit 1; }; \
+	cd $(HANDOFF_ROOT) && taskset -c $(HANDOFF_CPUS) python3 flow/lib/handoff_check.py \
+	  --out $(HANDOFF_OUT) --work $(HANDOFF_WORK) --levels '$(HANDOFF_LEVELS)' \
+	  --modes '$(HANDOFF_MODES)' --tech-lef $$tech_lef --rcx-rules $$rcx \
+	  --elapsed "took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/started) )) s up to the checks"
+	@echo "handoff: make handoff took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/started) )) s"
+
+# The views against flat timing (make flat-views) compare the hand-off's
+# views, on the hand-off's netlists and parasitics.
+include $(dir $(lastword $(filter %/handoff.mk,$(MAKEFILE_LIST))))flat_views.mk
