@@ -238,9 +238,22 @@ signoff-tile: msm_tile-final
 signoff-top: surat_msm-final surat_msm-bumps
 	taskset -c $(FLOW_CPUS) signoff run signoff/surat_msm.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
 results: msm_tile-final signoff-tile surat_msm-final surat_msm-bumps signoff-top
+	$(MAKE) power-breakdown
 	$(MAKE) flat
 	$(MAKE) checks scan-flush-tile scan-flush-top
 	$(MAKE) flat-check
+
+# Where each level's power goes, by class of instance, from the full sign-off
+# run's per-instance power table and the final DEF (flow/lib/power_breakdown.py):
+# runs/LEVEL/power.txt.
+.PHONY: power-breakdown
+power-breakdown:
+	python3 flow/lib/power_breakdown.py --level msm_tile \
+	  --instances build/signoff/msm_tile/power/instances.tsv \
+	  --def $(TILE_RESULTS)/6_final.def --out runs/msm_tile/power.txt
+	python3 flow/lib/power_breakdown.py --level surat_msm \
+	  --instances build/signoff/surat_msm/power/instances.tsv \
+	  --def $(TOP_RESULTS)/6_final.def --out runs/surat_msm/power.txt
 
 # ---------------------------------------------------------------------------
 # The project's sign-off (README): from the committed files, both levels to

@@ -40,4 +40,9 @@ test-flat-summary:
 test-runs-table:
 	cd $(ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_runs_table.py
 
-ci: test-model test-bench test-lanes test-units checks-test test-flat-summary test-runs-table test-targets test-flat-views test-fourstate signoff-function ci-synth-early
+# The power breakdown's script on planted inputs (tests/cases/power_breakdown).
+.PHONY: test-power-breakdown
+test-power-breakdown:
+	cd $(ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_power_breakdown.py
+
+ci: test-model test-bench test-lanes test-units checks-test test-flat-summary test-runs-table test-targets test-flat-views test-power-breakdown test-fourstate signoff-function ci-synth-early
