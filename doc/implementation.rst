@@ -55,15 +55,20 @@ stage reads the route stage's database. One round:
 #. ``repair_design`` with a slew and a capacitance margin; ``repair_timing -hold`` with the
    level's hold margin, setup kept; then the clock leaves: a leaf driver whose register sinks see
    more than the level's clock slew bound at the slow corner gets the next drive of its buffer
-   family; where the worst sink stands more than 30 um from the driver, a copy of the driver on
-   the same input net stands beside that sink and drives it (and the leaf's sinks within 10 um
-   of it); a driver that has no larger drive gets a copy beside the half of the sinks on one side
-   of their median, which it then drives. This comes last, because a net made outside the
-   parasitics estimator stops its next update (EST-0104);
+   family; where the worst sink stands more than 30 um from the driver, it moves onto the nearest
+   other leaf of the same tree whose driver stands within 30 um of it, and only where there is
+   none does a copy of the driver on the same input net stand beside that sink and drive it (and
+   the leaf's sinks within 10 um of it); a driver that has no larger drive gets a copy beside the
+   half of the sinks on one side of their median, which it then drives. This comes last, because
+   a net made outside the parasitics estimator stops its next update (EST-0104). (The copy hung
+   on its parent net over about 135 um of wire: 268 ps of input slew at the typical corner, and
+   its register became the top's latest in the build of 64785c7);
 #. legalise with every unchanged cell locked, so that only new and resized cells move; close the
    incremental global route, which reroutes the nets of new, resized and moved cells; destroy the
    detailed wires of every signal net and route them all again from the guides, with the
-   placement fixed; put the fillers back and connect the supplies. (Routing only the changed
+   placement fixed; put the fillers back and connect the supplies. Clock nets that no edit
+   touched keep their wires: routed again, the top's clock came out otherwise than its balance
+   (the top's own spread at the slow corner rose from 60.3 to 73.5 ps over its first ECO). (Routing only the changed
    nets on a database that keeps its other wires did not converge: a test round on a copy of the
    routed tile had 440,000 violations at 60% of the router's first pass, against about 2,400 when
    every net is routed from the guides. The same test round, with 15 ps of hold margin and without step 1's estimate, added 598
@@ -100,6 +105,23 @@ Tile (``msm_tile``)
   builder's own balancing had put a chain of BUFx24 delay buffers at the clock entry, which
   clocked that register 60 ps after the port registers' mean and drew the tile's largest supply
   drop.
+
+  - The chain is measured again once its cells are legal and then fixed in place (the repair's
+    legalisation had moved them again and made the chain 16 ps slower), and shortened to the
+    gated registers' mean less 18 ps: on extracted wires the gated tree's registers come out
+    19.1 ps earlier than on the placement estimate at the slow corner (mean 250.2 to 231.1 ps),
+    the chain's register 1.1 ps (256.1 to 255.0 ps), since its nets are short (build of commit
+    8223295). Aimed at the mean itself, the reset register ended 24 ps after the gated
+    registers' mean at sign-off, and its scan input, fed by a gated register, kept 1.2 ps of hold
+    at the slow corner (0.3 ps in the build of 64785c7).
+  - Clock nets route on M4 and M5 only (``set_routing_layers -clock``), the layers whose
+    resistance the tree's wire model takes (M5; M4 within 5%). This did not remove the tree's
+    drift above: the 19.1 ps were measured with it.
+  - Hold is repaired after the tree with 16 ps of margin: on extracted wires the routed tile
+    lost 9.7 ps of the 10 ps margin that the repair had met on the placement estimate, and flat
+    timing across both levels read hold inside the tile up to 9 ps worse than the tile alone
+    (where the top drove the tile's clock pin with 188 ps of slew; the top now buffers each tile
+    clock pin).
 * Scan: every plain flop becomes an SDFH scan flop after the floorplan; two chains on ``clk``,
   stitched by location after global placement (``flow/lib/scan.tcl``), each ending in a buffer
   at its ``scan_out`` port. ``doc/scan.rst`` describes the chain flush test.
@@ -141,15 +163,30 @@ Top (``surat_msm``)
     ports, broadcast, counters, the core side of the register block), the gated tree below the
     stall gate, and the macro tree to the eight tile clock pins, balanced with the insertion
     delay of the tile's view.
-  - After the tree, leaf by leaf: tile clock pins more than 8 ps before the latest one get a
-    delay chain; leaves of the free tree whose registers' mean arrival is more than 20 ps below
-    the gated registers' mean get BUFx2 cells ahead of their buffer. The tree builder's free tree
-    had its leaves from 425 to 528 ps against 475 to 517 ps for the gated tree.
+  - After the tree, each tile's clock pin gets a BUFx6f of its own just outside the tile's edge
+    on the pin's side. The tree builder's trunk buffers had driven two tiles' pins over about
+    150 um of wire, with 104 and 198 ps of slew at the pins at the slow corner; a tile's first
+    clock stages (its stall gate against the free register's chain) slowed unequally, and flat
+    timing across both levels broke hold inside ``u_tile3`` by 8.8 ps (build of commit 64785c7).
+  - Leaf by leaf: leaves of the free and the gated tree whose registers' mean arrival is more
+    than 10 ps below the gated registers' mean get BUFx2 cells ahead of their buffer (20 ps left
+    the top's own spread at 68 ps after the tree). The tree builder's free tree had its leaves
+    from 425 to 528 ps against 475 to 517 ps for the gated tree.
   - Each bank's two register files, and the queue RAM, get a BUFx12 of their own beside them,
     driven from the level above the nearest leaf of the free tree, and moved up the tree while
     that brings them nearer to 30 ps before the mean arrival of the registers that launch into
     their inputs, but only to a net whose driver stands within 30 um (a long wire from near the
     root slowed the whole free tree by 30 to 60 ps).
+  - Last, the tile pins: each pin buffer's input is raised by a BUFx2 chain to a common
+    target, the later of the latest pin buffer and the arrival that centres the tiles'
+    registers (pin arrival plus the mean of the view's earliest and latest clock tree path) on
+    the top's register target. Balanced among themselves only and before the other leaves were
+    raised, the tiles' registers had come out 25 ps before the top's on average and the tile
+    pins 40 ps apart on extracted wires (``u_tile0`` 202 ps against ``u_tile7`` 239 ps).
+  - Clock nets route on M4 and M5 only, the layers whose resistance the tree's wire model takes
+    (before, the trunk took M6 and M7 too, with 60% of M5's resistance, and the routed trunk came
+    out 23 ps earlier than the balance assumed; the tile shows a like drift on M4 and M5 alone,
+    so the layers are not its whole cause).
   - Then setup and hold repair at both corners. ``build/flow/surat_msm/reports/.../
     cts_hold_before_repair.txt`` lists the hold misses before the repair by unit.
 

@@ -5,18 +5,18 @@ msm_tile,bench_interp_interval,16
 msm_tile,bench_interp_latency,42
 msm_tile,bench_lanes,3
 msm_tile,bench_random_stall_pct,25.3
-msm_tile,cell_area_um2,4259.44
+msm_tile,cell_area_um2,4324.47
 msm_tile,core_area_um2,7325.65
 msm_tile,die_area_um2,7700.06
 msm_tile,excepted_endpoints,0
 msm_tile,exceptions,2
-msm_tile,hold_slack_ns,0.000296
+msm_tile,hold_slack_ns,0.010597
 msm_tile,period_ns,0.943
-msm_tile,power_mw,11.8983
-msm_tile,setup_slack_ns,0.107586
+msm_tile,power_mw,11.9753
+msm_tile,setup_slack_ns,0.105167
 msm_tile,synth_cells,28880
 msm_tile,timed_endpoints,10542
-msm_tile,wire_length_um,106588
+msm_tile,wire_length_um,107421
 surat_msm,bench_anterp_interval,8
 surat_msm,bench_cycles,6846
 surat_msm,bench_interp_interval,16

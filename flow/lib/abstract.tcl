@@ -5,9 +5,13 @@
 # (3_place, 4_cts, 6_final).
 #
 # Against ORFS's own generate_abstract:
-#   - the project's SDC is read with MSM_VIEW set, so the clock port has no
-#     driving cell: write_timing_model counts that cell into every arc, and
-#     the top's tree drives the pin itself ('signoff help levels');
+#   - the project's SDC is read without its driving cells: write_timing_model
+#     counts a port's driving cell into every arc from that port, and the
+#     level above drives each pin with its own cells ('signoff help levels').
+#     With the data inputs' BUFx2 kept (only the clock's was left out), the
+#     tile's view was 4 to 26 ps kinder than flat timing at its inputs
+#     (Surat-MSM flat timing across the hierarchy, section Views against flat
+#     timing). Every input gets a transition of view_slew_ps instead;
 #   - from the clock tree on, clock wires are estimated on M5, as the flow
 #     estimates them when it builds and repairs the tree (flow/LEVEL/clock.tcl);
 #     the view's clock tree path (the insertion delay) is what the top's tree
@@ -31,7 +35,14 @@ if { $stem in {4_cts 5_route 6_final} } {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stem.odb
+# The SDC's set_driving_cell is left out while it is read.
+rename ::set_driving_cell ::msm_abstract_set_driving_cell
+proc ::set_driving_cell { args } { }
 read_sdc $::env(MSM_SDC_FILE)
+rename ::set_driving_cell {}
+rename ::msm_abstract_set_driving_cell ::set_driving_cell
+set view_slew_ps 20
+set_input_transition $view_slew_ps [all_inputs]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {

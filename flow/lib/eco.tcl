@@ -21,6 +21,9 @@
 namespace eval msm::eco {
   variable lines {}
   variable spef_count 0
+  # Nets whose terminals an edit changed (name -> net): their wires are
+  # routed again; the other clock nets keep theirs.
+  variable changed_nets [dict create]
 }
 
 proc msm::eco::note { text } {
@@ -91,7 +94,8 @@ proc msm::eco::size_clock_leaves { limit_ps { far_um 30.0 } } {
     if { $net == "NULL" } {
       continue
     }
-    foreach leaf [msm::clock::leaf_nets $net] {
+    set leaves [msm::clock::leaf_nets $net]
+    foreach leaf $leaves {
       set n [lindex $leaf 0]
       set worst 0.0
       set worst_pin ""
@@ -119,11 +123,30 @@ proc msm::eco::size_clock_leaves { limit_ps { far_um 30.0 } } {
       if { $driver != "" && [msm::clock::is_repeater $driver] } {
         set far [msm::eco::far_sink $driver $worst_it $far_um]
         if { $far != "" } {
+          # The far sink goes onto the nearest other leaf of the same tree
+          # whose driver stands within far_um of it; only where there is
+          # none does a copy of its driver stand beside it (a copy hangs on
+          # the parent net with the far sink's long wire: on the top's first
+          # ECO it took 268 ps of input slew at the typical corner and
+          # clocked its register 16 ps after the latest leaf).
+          set other [msm::eco::nearest_leaf $leaves $n $worst_it $far_um]
+          if { $other != "" } {
+            lassign $other to_net dist
+            $worst_it disconnect
+            $worst_it connect $to_net
+            msm::eco::mark_changed $n
+            msm::eco::mark_changed $to_net
+            incr resized
+            msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, %.1f um from its driver %s;\
+ the sink moved to leaf %s, whose driver stands %.1f um from it" [$n getName] $worst \
+              $worst_pin $far [$driver getName] [$to_net getName] $dist]
+            continue
+          }
           set moved [msm::eco::isolate_clock_sinks $n $driver $worst_it]
           incr resized
           msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, %.1f um from its driver %s;\
- a copy of the driver beside it drives %d sink(s)" [$n getName] $worst $worst_pin $far \
-            [$driver getName] $moved]
+ no other leaf near; a copy of the driver beside it drives %d sink(s)" [$n getName] $worst \
+            $worst_pin $far [$driver getName] $moved]
           continue
         }
       }
@@ -142,12 +165,39 @@ proc msm::eco::size_clock_leaves { limit_ps { far_um 30.0 } } {
         continue
       }
       $driver swapMaster [[ord::get_db] findMaster $new]
+      msm::eco::mark_changed $n
       incr resized
       msm::eco::note [format "clock leaf %s: slew %.1f ps at %s; driver %s %s -> %s" \
         [$n getName] $worst $worst_pin [$driver getName] $old $new]
     }
   }
   return $resized
+}
+
+# The nearest leaf net of the list ({net x y} each, x y its driver's
+# location), other than the given one, whose driver stands within far_um of
+# the sink terminal: {net distance-um}, or "" if none.
+proc msm::eco::nearest_leaf { leaves net it far_um } {
+  lassign [msm::clock::iterm_xy $it] sx sy
+  set best ""
+  set best_d $far_um
+  foreach leaf $leaves {
+    lassign $leaf n x y
+    if { $n == $net } {
+      continue
+    }
+    set d [msm::um [expr { abs($sx - $x) + abs($sy - $y) }]]
+    if { $d <= $best_d } {
+      set best [list $n $d]
+      set best_d $d
+    }
+  }
+  return $best
+}
+
+proc msm::eco::mark_changed { net } {
+  variable changed_nets
+  dict set changed_nets [$net getName] $net
 }
 
 # The distance (um) from a leaf driver to a sink terminal, if more than
@@ -240,6 +290,9 @@ proc msm::eco::copy_driver_for { net driver moved } {
   set cy [expr { round($sy / [llength $moved]) }]
   $copy setLocation $cx $cy
   $copy setPlacementStatus PLACED
+  msm::eco::mark_changed $net
+  msm::eco::mark_changed $in_net
+  msm::eco::mark_changed $copy_net
   return [llength $moved]
 }
 
@@ -328,6 +381,7 @@ proc msm::eco::legalise_and_release { before } {
       set net [$it getNet]
       if { $net != "NULL" && ![$net isSpecial] } {
         dict set nets [$net getName] $net
+        msm::eco::mark_changed $net
       }
     }
   }
@@ -347,20 +401,31 @@ proc msm::eco::legalise_and_release { before } {
 # the released nets' wires destroyed did not converge here (the tile's test
 # round: 440,000 violations at 60% of its first pass, against 2,400 when the
 # route stage routes from scratch), so the round routes every net again from
-# the incremental global route's guides, with the placement fixed.
+# the incremental global route's guides, with the placement fixed. The clock
+# nets that no edit touched keep their wires: routed again, they came out
+# otherwise than the clock balance had them (the top's own spread at the
+# slow corner rose from 60.3 to 73.5 ps over its first ECO).
 proc msm::eco::release_all_wires { } {
+  variable changed_nets
   set count 0
+  set kept 0
   foreach net [[msm::block] getNets] {
     if { [$net isSpecial] } {
       continue
     }
     set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      incr count
+    if { $wire == "NULL" } {
+      continue
     }
+    if { [$net getSigType] == "CLOCK" && ![dict exists $changed_nets [$net getName]] } {
+      incr kept
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr count
   }
-  msm::eco::note "signal nets whose wires are routed again: $count"
+  msm::eco::note "signal nets whose wires are routed again: $count; clock nets that keep\
+ their wires: $kept"
 }
 
 # One ECO round with the given margins (ps and per cent); clock_slew_ps is the

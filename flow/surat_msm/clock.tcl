@@ -46,14 +46,41 @@ namespace eval surat_msm::clock {
 # leaf's buffer; late ones are left.
 namespace eval surat_msm::clock {
   variable own_count 0
-  # A leaf more than this below the target is raised to the target.
-  variable leaf_tolerance_ps 20
+  # A leaf more than this below the target is raised to the target (20 ps
+  # left the top's own spread at 68 ps after the tree, build of commit
+  # 64785c7).
+  variable leaf_tolerance_ps 10
+  # The common target of the leaves: this percentile of the arrivals at the
+  # top's registers on clk as the tree builder leaves them. Raised to the
+  # gated registers' mean, the leaves kept the free tree's late leaves (the
+  # register block and counters at the die's west edge, 140 um of leaf wire
+  # from their branch) 64 ps above the target (build of commit 8223295: 472
+  # ps target, 536 ps latest); only raising the rest towards the late end
+  # narrows the spread, since nothing here makes a late leaf earlier.
+  variable target_percentile 95
   # The delay buffer and the delay it adds in a chain (SS, measured on the
   # tile's free-register chain: 13 buffers, 239 ps).
   variable delay_cell BUFx2_ASAP7_75t_L
   variable delay_step_ps 18.0
-  # Tile clock pins more than this before the latest one are raised to it.
+  # Tile clock pins more than this before their target are raised to it.
   variable tile_pin_tolerance_ps 8
+  # Each tile's clock pin is driven by a buffer of its own beside the pin.
+  # Without it the tree builder's trunk buffers drove two tiles' pins over
+  # about 150 um of wire: 104 and 198 ps of slew at the pins at the slow
+  # corner, which slowed the tile's first clock stages unequally (the stall
+  # gate against the free registers' chain) and, in flat timing across both
+  # levels, broke hold inside a tile by 8.8 ps (build of commit 64785c7).
+  variable tile_pin_buffer BUFx6f_ASAP7_75t_L
+  # How far (um) outside the tile's edge the pin buffer is put; the
+  # legaliser then gives it a row.
+  variable tile_pin_buffer_offset_um 1.0
+  # The clock nets' routing layers. The tree is built and balanced on M5's
+  # resistance (set_wire_rc -clock -layer M5); routed on M6 and M7 as well
+  # (60% of M5's resistance), the routed trunk came out 23 ps earlier at the
+  # slow corner than the balance assumed, and the tiles' clock pins 3 to
+  # 31 ps earlier, each by its own amount (build of commit 64785c7). M4 has
+  # M5's resistance within 5%.
+  variable clock_layers M4-M5
   # Registers clocked at a target of their own (ps from the common target),
   # through a delay chain of their own from the level above their leaf. The stall register sits between two paths: raised with its
   # leaf to the common target (+83 ps), the stall's path into the stall
@@ -61,6 +88,19 @@ namespace eval surat_msm::clock {
   # the path from res_ready (330 ps outside) into the stall register missed
   # by 14.0 ps. 40 ps before the common target leaves both about 30 ps.
   variable register_offsets {u_passctl.stall$_SDFF_PN0_ -40}
+}
+
+# The leaves' common target (ps): the given percentile of the arrivals at
+# the top's registers on clk, and at least the gated registers' mean.
+proc surat_msm::register_target { gated_pins } {
+  variable ::surat_msm::clock::target_percentile
+  set arrivals [lsort -real [surat_msm::clk_register_arrivals]]
+  set index [expr { int(floor(($target_percentile / 100.0) * ([llength $arrivals] - 1))) }]
+  set high [lindex $arrivals $index]
+  set mean [surat_msm::mean_arrival $gated_pins]
+  msm::log [format "leaf target: %dth percentile of the top's registers %.1f ps, gated\
+ registers' mean %.1f ps, latest %.1f ps" $target_percentile $high $mean [lindex $arrivals end]]
+  return [expr { max($high, $mean) }]
 }
 
 # The registers' clock pins on a leaf net (timer names).
@@ -145,31 +185,110 @@ proc surat_msm::raise_early_leaves { root_net target_ps } {
   return [list $raised $added]
 }
 
-# Raise the tile clock pins that the tree clocks early to the latest one
-# (less the tolerance), by delay chains ahead of each pin.
-proc surat_msm::balance_tile_pins { } {
+# The tiles (instances of msm_tile).
+proc surat_msm::tiles { } {
+  set found {}
+  foreach inst [msm::macros] {
+    if { [[$inst getMaster] getName] == "msm_tile" } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# A buffer beside each tile's clock pin, just outside the tile's edge on the
+# pin's side, driven from the pin's net; the pin moves to its output.
+proc surat_msm::buffer_tile_pins { } {
+  variable ::surat_msm::clock::tile_pin_buffer
+  variable ::surat_msm::clock::tile_pin_buffer_offset_um
+  set block [msm::block]
+  set master [[ord::get_db] findMaster $tile_pin_buffer]
+  set offset [expr { round($tile_pin_buffer_offset_um * [$block getDbUnitsPerMicron]) }]
+  foreach tile [surat_msm::tiles] {
+    set it [$tile findITerm clk]
+    set net [$it getNet]
+    lassign [msm::clock::iterm_xy $it] px py
+    set box [$tile getBBox]
+    # The pin lies on the tile's upper or lower edge: the buffer goes on the
+    # far side of that edge.
+    if { $py > ([$box yMin] + [$box yMax]) / 2 } {
+      set y [expr { [$box yMax] + $offset }]
+    } else {
+      set y [expr { [$box yMin] - $offset - [$master getHeight] }]
+    }
+    set name msm_clk_pin_[$tile getName]
+    set buf [odb::dbInst_create $block $master $name]
+    $buf setLocation [expr { $px - [$master getWidth] / 2 }] $y
+    $buf setPlacementStatus PLACED
+    set out [odb::dbNet_create $block ${name}_y]
+    $out setSigType CLOCK
+    [$buf findITerm A] connect $net
+    $it disconnect
+    [$buf findITerm Y] connect $out
+    $it connect $out
+  }
+}
+
+# The tile's insertion delay (ps) from its Liberty view at the slow corner:
+# the mean of the view's earliest and latest register (its min and max clock
+# tree paths, rising).
+proc surat_msm::tile_view_insertion { } {
+  set lib ""
+  foreach f $::env(SLOW_LIB_FILES) {
+    if { [file tail $f] == "msm_tile_slow.lib" } {
+      set lib $f
+    }
+  }
+  if { $lib == "" } {
+    msm::error "no msm_tile_slow.lib in SLOW_LIB_FILES"
+  }
+  set fh [open $lib r]
+  set text [read $fh]
+  close $fh
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if { ![regexp $pattern $text -> v] } {
+      msm::error "$lib: no $kind rise value"
+    }
+    lappend values $v
+  }
+  lassign $values lo hi
+  msm::log [format "tile view: clock tree path %.1f to %.1f ps at the slow corner" $lo $hi]
+  return [expr { ($lo + $hi) / 2.0 }]
+}
+
+# Raise the tile clock pins to a common target: the tile's registers (pin
+# arrival plus the mean of the view's earliest and latest clock tree path)
+# centred on the top's register target, or the latest pin if that is later.
+# The delay chain goes between the pin buffer and the pin, where its buffers
+# see the pin buffer's sharp edge: ahead of the pin buffer, at the end of the
+# trunk's long wire, one BUFx2 added 35 ps and overshot the target by 18 ps
+# (build of commit 8223295), against about 20 ps a buffer here.
+proc surat_msm::balance_tile_pins { register_target_ps } {
   variable ::surat_msm::clock::tile_pin_tolerance_ps
   variable ::surat_msm::clock::delay_cell
   set arrivals [dict create]
-  foreach inst [msm::macros] {
-    if { [[$inst getMaster] getName] != "msm_tile" } {
-      continue
-    }
-    set it [$inst findITerm clk]
-    dict set arrivals [$inst getName] [msm::clock::arrival_ps [get_pins [msm::clock::iterm_name $it]]]
+  foreach tile [surat_msm::tiles] {
+    dict set arrivals [$tile getName] [msm::clock::arrival_ps [get_pins [$tile getName]/clk]]
   }
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set centred [expr { $register_target_ps - [surat_msm::tile_view_insertion] }]
+  set target [expr { max($latest, $centred) }]
+  msm::log [format "tile clock pins: %.1f to %.1f ps; target %.1f ps (registers centred on\
+ %.1f ps: %.1f)" [tcl::mathfunc::min {*}[dict values $arrivals]] $latest $target \
+    $register_target_ps $centred]
   dict for {name a} $arrivals {
-    if { $latest - $a <= $tile_pin_tolerance_ps } {
+    if { $target - $a <= $tile_pin_tolerance_ps } {
       continue
     }
     set it [[[msm::block] findInst $name] findITerm clk]
     set net [$it getNet]
     $it disconnect
-    lassign [msm::clock::delay_chain [list $it] $net [expr { $latest - 3 }] $delay_cell \
+    lassign [msm::clock::delay_chain [list $it] $net $target $delay_cell \
       msm_clk_${name}] count arrival
-    msm::log [format "tile %s clock pin: %.1f ps, %d delay buffers, now %.1f ps (latest %.1f)" \
-      $name $a $count $arrival $latest]
+    msm::log [format "tile %s clock pin: %.1f ps, %d delay buffers, now %.1f ps" \
+      $name $a $count $arrival]
   }
 }
 
@@ -249,6 +368,7 @@ proc surat_msm::clock::srams { } {
 
 proc surat_msm::pre_cts { } {
   set_wire_rc -clock -layer M5
+  set_routing_layers -clock $::surat_msm::clock::clock_layers
   set srams [surat_msm::clock::srams]
   set ::surat_msm::clock::sram_pins \
     [msm::clock::disconnect_pins $srams [set ::surat_msm::clock::sram_clock_pins]]
@@ -291,9 +411,10 @@ proc surat_msm::post_cts { } {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   surat_msm::report_clock "from the tree builder"
-  # Leaf balancing: the tile pins to the latest, then the early leaves of
-  # the free and the gated tree to the gated registers' mean.
-  surat_msm::balance_tile_pins
+  # Leaf balancing: a buffer at each tile pin; the early leaves of the free
+  # and the gated tree to the gated registers' mean; the SRAM groups; the
+  # tile pins last, to the same target, once every load of the trunk is on it.
+  surat_msm::buffer_tile_pins
   estimate_parasitics -placement
   set gate [[msm::block] findInst $::surat_msm::stall_gate]
   set gclk [msm::clock::output_net $gate]
@@ -302,7 +423,7 @@ proc surat_msm::post_cts { } {
   foreach leaf [msm::clock::leaf_nets $gclk] {
     lappend gated_pins {*}[surat_msm::leaf_register_pins [lindex $leaf 0]]
   }
-  set target [surat_msm::mean_arrival $gated_pins]
+  set target [surat_msm::register_target $gated_pins]
   # Registers with a target of their own first: each is taken off its leaf
   # and clocked through a chain from the level above the leaf, so that the
   # leaf's raise below does not move it.
@@ -336,6 +457,8 @@ proc surat_msm::post_cts { } {
     msm::log [format "SRAM clock group %s: buffer %s on %s, %.1f um from the nearest leaf,\
  arrival %.1f ps (target %.1f)" $group $buffer $parent $dist $arrival [dict get $targets $group]]
   }
+  estimate_parasitics -placement
+  surat_msm::balance_tile_pins $target
   global_connect
   estimate_parasitics -placement
   surat_msm::report_clock "after the tree"
