@@ -261,13 +261,15 @@ power-breakdown:
 # in runs/signoff.csv), flat timing across the levels, the own physical
 # checks, the scan flush of both final netlists and the four-state
 # simulation. Fails when any of them fails. 'make release' is the same run
-# with sign-off's release bars, followed by the hand-off views.
+# with sign-off's release bars, followed by the hand-off views: a release
+# compares its figures with the committed record (runs/signoff.csv), which
+# 'make signoff' writes, so a release run writes no record itself.
 # ---------------------------------------------------------------------------
 
 .PHONY: signoff release
 signoff:
 	@mkdir -p $(ROOT)/build && date +%s > $(ROOT)/build/signoff_start
-	$(MAKE) results SIGNOFF_FLAGS="--record $(SIGNOFF_FLAGS)"
+	$(MAKE) results SIGNOFF_FLAGS="$(or $(SIGNOFF_FLAGS),--record)"
 	$(MAKE) test-fourstate
 	@echo "signoff: all items passed in $$(( $$(date +%s) - $$(cat $(ROOT)/build/signoff_start) )) s"
 release:

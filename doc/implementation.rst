@@ -66,9 +66,11 @@ stage reads the route stage's database. One round:
 #. legalise with every unchanged cell locked, so that only new and resized cells move; close the
    incremental global route, which reroutes the nets of new, resized and moved cells; destroy the
    detailed wires of every signal net and route them all again from the guides, with the
-   placement fixed; put the fillers back and connect the supplies. Clock nets that no edit
-   touched keep their wires: routed again, the top's clock came out otherwise than its balance
-   (the top's own spread at the slow corner rose from 60.3 to 73.5 ps over its first ECO). (Routing only the changed
+   placement fixed; put the fillers back and connect the supplies. Clock nets are routed again
+   too: a round that kept the wires of the 734 clock nets that no edit touched (the top's own
+   spread had risen from 60.3 to 73.5 ps over its first ECO) ended the router's first pass with
+   41,592 violations against 7,203 and stopped with DRT-0206 on 15 of those nets, whose kept
+   wires the router had broken (build of commit d20a579). (Routing only the changed
    nets on a database that keeps its other wires did not converge: a test round on a copy of the
    routed tile had 440,000 violations at 60% of the router's first pass, against about 2,400 when
    every net is routed from the guides. The same test round, with 15 ps of hold margin and without step 1's estimate, added 598
@@ -192,6 +194,53 @@ Top (``surat_msm``)
 
 * Scan: the top's own flops in three chains (two on ``clk``, one on ``apb_pclk``); each tile's
   two chains pass to top ports one to one.
+
+Clock skew budget
+=================
+
+The requirement's skew (at most 100 ps at SS, late arrival, over every flip-flop of the top and the
+tiles) is judged by the project's flat timing (:doc:`flat_timing`). It is the sum of two parts:
+
+* the tile's own spread, from its clock pin to its registers: @TILE_SPREAD@ at SS in the tile's
+  final report (``runs/msm_tile/final.txt``; 55.5 ps in the build of 64785c7, when the reset
+  register's chain came out 35 ps late);
+* the window in which the top places its own registers and the tiles' registers: the top's own
+  spread (@TOP_SPREAD@ at SS after the ECO, 73.5 ps in the build of 64785c7) and the offset of the
+  tiles' register window within it, set by the tile pins' common target (the tiles' registers
+  centred on the top's register target, the pins within 8 ps of that target).
+
+The aim is 90 ps or less after the ECO, so that a later ECO round, which moved the top's own
+spread by 13 ps in the build of 64785c7, cannot reopen the limit. Flat timing's figures at SS and
+FF for the build of this flow are in the results below.
+
+Hold margins
+============
+
+The SDC already carries the on-chip variation (5% early and late derates on every cell and net)
+and 8 ps of hold uncertainty. The margins below cover what lies between the repair's view of the
+wires and sign-off's, and between one level alone and both levels flat:
+
+* Tile, 16 ps after the tree (placement estimate): the routed tile on extracted wires kept 0.3 ps
+  of the 10 ps that the repair had met (build of 64785c7), and flat timing read hold inside the
+  tile up to 9 ps worse than the tile alone; the part of the latter that came from the top's slow
+  clock edges at two tile pins is gone with the pin buffers. With 16 ps the tile's sign-off read
+  +10.6 ps.
+* Top, 20 ps in the ECO stage (extracted wires, with the global router's estimate for the nets
+  that the ECO changes): in the build of 64785c7 the repair met +20.0 ps on its own view, the
+  rerouted and extracted top read +10.1 ps (9.9 ps lost to the estimate of the changed nets), and
+  flat timing read the top's hold at FF 8.3 ps below the top alone (+1.8 ps). 9.9 + 8.3 = 18.2 ps:
+  20 ps leaves 1.8 ps. @TOP_HOLD_RESULT@
+
+ECO size by cause
+=================
+
+@ECO_SIZE@
+
+Power by class
+==============
+
+``make power-breakdown`` (``flow/lib/power_breakdown.py``) sums sign-off's per-instance power
+(the workload's activity, TT) by class of instance into ``runs/LEVEL/power.txt``. @POWER@
 
 Own analyses
 ============

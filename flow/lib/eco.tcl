@@ -21,8 +21,8 @@
 namespace eval msm::eco {
   variable lines {}
   variable spef_count 0
-  # Nets whose terminals an edit changed (name -> net): their wires are
-  # routed again; the other clock nets keep theirs.
+  # Nets whose terminals an edit changed (name -> net), for the round's
+  # report.
   variable changed_nets [dict create]
 }
 
@@ -401,31 +401,33 @@ proc msm::eco::legalise_and_release { before } {
 # the released nets' wires destroyed did not converge here (the tile's test
 # round: 440,000 violations at 60% of its first pass, against 2,400 when the
 # route stage routes from scratch), so the round routes every net again from
-# the incremental global route's guides, with the placement fixed. The clock
-# nets that no edit touched keep their wires: routed again, they came out
-# otherwise than the clock balance had them (the top's own spread at the
-# slow corner rose from 60.3 to 73.5 ps over its first ECO).
+# the incremental global route's guides, with the placement fixed. Clock nets
+# too: a round that kept the wires of the 734 clock nets no edit touched (so
+# that the clock stayed as balanced) ended its router's first pass with
+# 41,592 violations against 7,203 and then stopped with DRT-0206 on 15 of
+# those clock nets, whose kept wires the router had broken (build of commit
+# d20a579).
 proc msm::eco::release_all_wires { } {
   variable changed_nets
+  set clock_changed 0
+  dict for {name net} $changed_nets {
+    if { [$net getSigType] == "CLOCK" } {
+      incr clock_changed
+    }
+  }
+  msm::eco::note "clock nets whose terminals an edit changed: $clock_changed"
   set count 0
-  set kept 0
   foreach net [[msm::block] getNets] {
     if { [$net isSpecial] } {
       continue
     }
     set wire [$net getWire]
-    if { $wire == "NULL" } {
-      continue
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr count
     }
-    if { [$net getSigType] == "CLOCK" && ![dict exists $changed_nets [$net getName]] } {
-      incr kept
-      continue
-    }
-    odb::dbWire_destroy $wire
-    incr count
   }
-  msm::eco::note "signal nets whose wires are routed again: $count; clock nets that keep\
- their wires: $kept"
+  msm::eco::note "signal nets whose wires are routed again: $count"
 }
 
 # One ECO round with the given margins (ps and per cent); clock_slew_ps is the
