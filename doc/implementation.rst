@@ -52,8 +52,9 @@ stage reads the route stage's database. One round:
    route), then extract the routed wires with OpenRCX and the kit's rules and read the SPEF into
    both corners (``read_spef -corner``), so that every other net keeps its extracted wires;
 #. remove the filler cells and open an incremental global route;
-#. ``repair_design`` with a slew and a capacitance margin; ``repair_timing -hold`` with the
-   level's hold margin, setup kept; then the clock leaves: a leaf driver whose register sinks see
+#. ``repair_design`` with a slew and a capacitance margin; ``repair_timing -setup`` with 5 ps of
+   margin (the top read -1.6 ps at the slow corner on extracted wires before its ECO in the build
+   of d20a579); ``repair_timing -hold`` with the level's hold margin, setup kept; then the clock leaves: a leaf driver whose register sinks see
    more than the level's clock slew bound at the slow corner gets the next drive of its buffer
    family; where the worst sink stands more than 30 um from the driver, it moves onto the nearest
    other leaf of the same tree whose driver stands within 30 um of it, and only where there is

@@ -24,6 +24,8 @@ namespace eval msm::eco {
   # Nets whose terminals an edit changed (name -> net), for the round's
   # report.
   variable changed_nets [dict create]
+  # Setup margin (ps) of the round's setup repair.
+  variable setup_margin_ps 5
 }
 
 proc msm::eco::note { text } {
@@ -440,6 +442,11 @@ proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock
   set before [msm::eco::snapshot]
   global_route -start_incremental
   repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -verbose
+  # Setup first, with a small margin (the top's round of commit d20a579 read
+  # -1.6 ps at the slow corner on extracted wires before the ECO); hold then
+  # keeps setup.
+  variable setup_margin_ps
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap -verbose
   # The clock leaves last: a leaf split by odb (a net that the parasitics
