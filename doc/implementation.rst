@@ -202,11 +202,11 @@ Clock skew budget
 The requirement's skew (at most 100 ps at SS, late arrival, over every flip-flop of the top and the
 tiles) is judged by the project's flat timing (:doc:`flat_timing`). It is the sum of two parts:
 
-* the tile's own spread, from its clock pin to its registers: @TILE_SPREAD@ at SS in the tile's
+* the tile's own spread, from its clock pin to its registers: 22.3 ps at SS in the tile's
   final report (``runs/msm_tile/final.txt``; 55.5 ps in the build of 64785c7, when the reset
   register's chain came out 35 ps late);
 * the window in which the top places its own registers and the tiles' registers: the top's own
-  spread (@TOP_SPREAD@ at SS after the ECO, 73.5 ps in the build of 64785c7) and the offset of the
+  spread (72.2 ps at SS after the ECO, 73.5 ps in the build of 64785c7) and the offset of the
   tiles' register window within it, set by the tile pins' common target (the tiles' registers
   centred on the top's register target, the pins within 8 ps of that target).
 
@@ -230,18 +230,39 @@ wires and sign-off's, and between one level alone and both levels flat:
   that the ECO changes): in the build of 64785c7 the repair met +20.0 ps on its own view, the
   rerouted and extracted top read +10.1 ps (9.9 ps lost to the estimate of the changed nets), and
   flat timing read the top's hold at FF 8.3 ps below the top alone (+1.8 ps). 9.9 + 8.3 = 18.2 ps:
-  20 ps leaves 1.8 ps. @TOP_HOLD_RESULT@
+  20 ps leaves 1.8 ps. In the build of commit b383095 the repair met +20.0 ps again, the
+  rerouted top read +6.8 ps at FF (13.2 ps lost) and flat timing +2.3 ps at FF (4.5 ps below the top
+  alone): 17.7 ps of the 20 ps were used, so no part of the margin stands without a measured
+  reason; what it costs is in the next section.
 
 ECO size by cause
 =================
 
-@ECO_SIZE@
+The top's ECO in the build of commit b383095 (``runs/surat_msm/eco.txt``; cells compared between
+``5_3_fillcell.odb`` and ``5_route.odb``, fillers, decaps and taps left out): 2,262 new cells, of
+which 2,217 hold buffers (BUFx2; 2,519 endpoints at the fast corner below the 20 ps margin, 18
+below zero), 16 buffers of ``repair_design`` for slew and capacitance (59 slew violations against
+the 15% margin, 29 cells resized), one threshold swap for setup (-1.6 ps to +19.2 ps on the
+ECO's view), and no clock edit (no leaf over the 55 ps bound). The top then has 25,955 cells of
+its own (27,579 in the build of 64785c7), 6,672 of them hold buffers: 4,455 come from the tree
+stage's repair, whose census of hold misses before the repair
+(``cts_hold_before_repair.txt``) lists the register files (their views ask for about 50 ps of
+hold at their inputs), the ingress and the egress units first. The hold buffers draw 1.8% of the
+top's own power (next section).
 
 Power by class
 ==============
 
 ``make power-breakdown`` (``flow/lib/power_breakdown.py``) sums sign-off's per-instance power
-(the workload's activity, TT) by class of instance into ``runs/LEVEL/power.txt``. @POWER@
+(the workload's activity, TT) by class of instance into ``runs/LEVEL/power.txt``. For the top, in the build of 64785c7 (``runs/surat_msm/power.txt`` is
+rewritten by each ``make results``): of the top's own 114.5 mW from its instances, the 17 macros
+take 96.8 mW (84.6%), the clock network 6.0 mW (5.2%), the registers 4.7 mW (4.1%), the logic
+4.9 mW (4.3%) and the hold buffers 2.1 mW (1.8%). Sign-off's total for the top, 229.7 mW, adds
+to these the eight tiles' 95.2 mW (each with its own run's 11.9 mW) and 20.0 mW that the limits
+give the macros for the drop analysis (1.2 mW for each register file, 0.8 mW for the queue RAM;
+``signoff/surat_msm.limits.toml``, section power); so the top's own share, about 134.5 mW, is
+87% macros. In the tile (11.9 mW) the clock network takes 28.2%, the registers 30.0% and the
+logic 41.5%.
 
 Own analyses
 ============
@@ -254,22 +275,21 @@ Own analyses
 Results and open items
 ======================
 
-From a rebuild from an empty build folder at commit 64785c7 (2026-12-22); the report excerpts are
-in ``runs/``.
+From the flow of commit b383095 (the tile's flow as in d20a579), run stage by stage on this
+machine on 2026-12-22/23; the report excerpts are in ``runs/``, the runs in ``runs/runs.csv``
+and ``runs/records/``.
 
-* Tile: 87.75 x 87.75 um, 30,929 cells final (28,880 synthesised), utilisation 58.6%; sign-off
-  full run SIGNOFF PASS (``runs/msm_tile/signoff.txt``).
-* Top: 416.88 x 278.10 um, 27,579 cells of its own final (2,449 of them added by the ECO);
-  sign-off full run SIGNOFF PASS, 29 checks (``runs/surat_msm/signoff.txt``): setup +19.3 ps at SS,
-  hold +10.1 ps, static drop 1.36% on VDD and 1.17% on VSS (at most 1.4%), clock slew 31.9 ps at TT,
-  signal slew 302.6 ps at SS. The ECO's own report is ``runs/surat_msm/eco.txt``.
-* The top's first full run (commit 3fde79f, before the denser grid and the ECO stage) had failed
-  hold at FF (-8.9 ps), signal slew (15 pins, worst 360.9 ps), one clock pin's slew (62.4 ps at
-  TT) and the drop (3.62%).
-* Across both levels (``runs/flat/summary.txt``): insertion delay 536.7 ps, stall and broadcast
-  nets with positive slack, setup +19.3 ps, hold +1.8 ps at FF. Open: clock skew 105.2 ps against
-  100 ps (the top's own spread rose from 60.3 to 73.5 ps with the ECO) and hold -8.8 ps at SS on
-  three endpoints at the scan input of ``u_tile3/rst_n``. The ECO's copy of the far clock sink's
-  leaf driver hangs on its parent net over about 135 um of wire (268 ps of input slew at TT); it
-  is the first suspect for the spread, not yet traced path by path. Moving that register onto the
-  nearest other leaf of its tree is the next change to try.
+* Tile: 87.75 x 87.75 um, 31,821 cells final (28,880 synthesised), utilisation 59.47%; sign-off
+  full run SIGNOFF PASS, 27 checks (``runs/msm_tile/signoff.txt``): setup +105.2 ps, hold
+  +10.6 ps, 11.98 mW. A clean-checkout ``make signoff`` of b383095 gave the same tile figures.
+* Top: 416.88 x 278.10 um, 25,955 cells of its own final; the full sign-off
+  (``runs/surat_msm/signoff.txt``) passes every check but ``ir``: static drop 1.80% on VDD
+  against 1.4%, at the gated tree's buffers in the spine centre (1.36% in the build of 64785c7,
+  before the leaves were raised with 432 BUFx2 cells).
+* Across both levels (``runs/flat/summary.txt``): clock skew 80.0 ps at SS (105.2 ps before),
+  insertion delay 531.0 ps, hold +22.3 ps at SS and +2.3 ps at FF, stall and broadcast nets with
+  positive slack; setup -15.9 ps at SS on six input-port paths from ``grid_dr_ready``: the port
+  budget counts from the mean clock arrival over every flip-flop of the session, the tiles'
+  20,696 registers among them, which now lie later than the top's own; sign-off's top run counts
+  from the top's own registers and passes.
+* Open, in ``signoff/pending``: the top's drop and the flat port setup above.

@@ -205,7 +205,13 @@ def check_scan(level: str, chains_text: str, ports: dict[str, str], cells: dict[
 
 
 def check_states(name: str, source: list[str], handoff: list[str], report: Report) -> None:
-    """The constraint state written from the hand-off SDC equals the one from the project's."""
+    """The constraint state written from the hand-off SDC equals the one from the project's.
+
+    Compared as sorted lists: write_sdc writes the per-cell derates in an order of its own that
+    changed between two sessions of the same database (the same commands, in another order).
+    """
+    source = sorted(source)
+    handoff = sorted(handoff)
     differ = [x for x, y in zip(source, handoff) if x != y]
     report.check(source == handoff and len(source) > 0,
                  f"{name}: constraint state equal to the project's SDC in sign-off's state "
