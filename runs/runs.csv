@@ -61,3 +61,12 @@ msm_tile,signoff,107.6,,0.3,,,7700.1,30929,3175c3f,2026-12-22 18:04,records/015-
 surat_msm,final,19.3,0.0,8.1,0,0,115934.3,27579,3175c3f,2026-12-22 21:04,records/015-rebuild-signoff-pass.rst,"after the eco stage: fast hold -10.3 to +10.1 ps on extracted wires"
 surat_msm,signoff,19.3,,10.1,,,115934.3,27579,3175c3f,2026-12-22 21:42,records/015-rebuild-signoff-pass.rst,"SIGNOFF PASS (29 checks): drop 1.36% VDD, 1.17% VSS"
 both,flat,19.3,,-8.8,,,,,3175c3f,2026-12-22 21:14,records/015-rebuild-signoff-pass.rst,"FAIL: skew 105.2 ps against 100 ps; hold -8.8 ps at SS (u_tile3/rst_n)"
+msm_tile,final,109.7,0.0,1.2,0,0,7700.1,31822,d20a579,2026-12-22 23:10,records/016-tile-clock-chain.rst,"chain trimmed once legal, clock on M4-M5: spread 34.1 ps at SS, rst_n 255.0 ps against gated mean 231.1 ps"
+msm_tile,final,105.2,0.0,10.4,0,0,7700.1,31821,d20a579,2026-12-22 23:38,records/016-tile-clock-chain.rst,"chain fixed in place, aimed 18 ps below the gated mean, hold margin 16 ps: spread 22.3 ps at SS"
+msm_tile,signoff,105.2,,10.6,,,7700.1,31821,d20a579,2026-12-22 23:58,records/016-tile-clock-chain.rst,"SIGNOFF PASS (27 checks); power 11.975 mW"
+surat_msm,cts,10.8,0.0,8.2,,,115934.3,24783,d20a579,2026-12-22 23:45,records/017-top-clock-leaf-target.rst,"leaves raised to the gated mean (472 ps), chains ahead of the tile pin buffers: spread 96.5 ps; run stopped in detailed route"
+surat_msm,eco,,,,,,,,e489498,2026-12-23 00:52,records/018-eco-clock-wires-kept.rst,"stopped: 734 clock nets kept their wires, 41,592 violations after the first pass, DRT-0206 on 15 of them"
+surat_msm,eco,10.3,,6.8,,0,115934.3,,b383095,2026-12-23,records/019-top-eco-setup-ir-flat.rst,"setup repaired first: slow setup -1.6 -> +10.3 ps, fast hold -9.9 -> +6.8 ps; 2,232 new cells"
+surat_msm,final,10.3,0.0,2.8,,0,115934.3,25955,b383095,2026-12-23,records/019-top-eco-setup-ir-flat.rst,"after the eco stage: top spread 72.2 ps at SS"
+surat_msm,signoff,2.3,,6.8,,,115934.3,25955,b383095,2026-12-23,records/019-top-eco-setup-ir-flat.rst,"SIGNOFF FAIL: ir only (drop/VDD 1.7999% at clkbuf_4_6__f_gclk), 28 checks pass; 230.0 mW"
+both,flat,-15.9,-25.9,2.3,,,,,b383095,2026-12-23,records/019-top-eco-setup-ir-flat.rst,"FAIL: setup -15.9 ps at SS (grid_dr_ready to u_gridport.gd_sel[0]); skew 80.0 ps PASS; hold +22.3 SS / +2.3 FF"

@@ -75,4 +75,8 @@ Records
 013    ECO round stops with EST-0104 after the clock leaf copy
 014    First full sign-off of the ECO'd top: router patches lost, clock slew 78.0 ps
 015    Rebuild at 64785c7: SIGNOFF PASS at both levels; flat skew 105.2 ps and SS hold -8.8 ps open
+016    Tile clock: reset register's chain fixed once legal, aimed 18 ps early; spread 22.3 ps, PASS
+017    Top clock, first attempt: leaves to the gated mean, chains ahead of the pin buffers (96.5 ps)
+018    ECO keeping the untouched clock nets' wires: 41,592 violations, DRT-0206 on 15 clock nets
+019    Top of b383095: flat skew 80.0 ps; drop 1.80 % and flat port setup -15.9 ps open
 =====  ==========================================================================================
