@@ -255,7 +255,8 @@ Power by class
 
 ``make power-breakdown`` (``flow/lib/power_breakdown.py``) sums sign-off's per-instance power
 (the workload's activity, TT) by class of instance into ``runs/LEVEL/power.txt``. For the top, in the build of 64785c7 (``runs/surat_msm/power.txt`` is
-rewritten by each ``make results``): of the top's own 114.5 mW from its instances, the 17 macros
+rewritten by each ``make results``; in the build of b383095 it reads 114.2 mW, clock network
+6.25 mW in 732 cells, hold buffers 1.64 mW): of the top's own 114.5 mW from its instances, the 17 macros
 take 96.8 mW (84.6%), the clock network 6.0 mW (5.2%), the registers 4.7 mW (4.1%), the logic
 4.9 mW (4.3%) and the hold buffers 2.1 mW (1.8%). Sign-off's total for the top, 229.7 mW, adds
 to these the eight tiles' 95.2 mW (each with its own run's 11.9 mW) and 20.0 mW that the limits
@@ -284,8 +285,9 @@ and ``runs/records/``.
   +10.6 ps, 11.98 mW. A clean-checkout ``make signoff`` of b383095 gave the same tile figures.
 * Top: 416.88 x 278.10 um, 25,955 cells of its own final; the full sign-off
   (``runs/surat_msm/signoff.txt``) passes every check but ``ir``: static drop 1.80% on VDD
-  against 1.4%, at the gated tree's buffers in the spine centre (1.36% in the build of 64785c7,
-  before the leaves were raised with 432 BUFx2 cells).
+  against 1.4%, at the gated tree's buffers in the spine centre (1.36% at the same place in the
+  build of 64785c7). The cause is not traced: the leaves were raised with 432 BUFx2 cells, but
+  the clock network's power rose only from 5.98 to 6.25 mW.
 * Across both levels (``runs/flat/summary.txt``): clock skew 80.0 ps at SS (105.2 ps before),
   insertion delay 531.0 ps, hold +22.3 ps at SS and +2.3 ps at FF, stall and broadcast nets with
   positive slack; setup -15.9 ps at SS on six input-port paths from ``grid_dr_ready``: the port

@@ -86,7 +86,10 @@ Diagnosis
   buffers, 332 on the gated tree)", the worst point being "the gated tree's buffers in the spine
   centre". The 432 buffers are those of record 017's fix (``build/logs/s5_iter3.log`` line 458:
   100 on the free tree, 332 on the gated tree). Record 015's worst point was the same buffer,
-  ``clkbuf_4_6__f_gclk``, at 1.36 %.
+  ``clkbuf_4_6__f_gclk``, at 1.36 %. That row was rewritten after this record's first version:
+  the power by class (``runs/surat_msm/power.txt``, ``make power-breakdown`` on this build) puts
+  the clock network at 6.25 mW against 5.98 mW in the build of 64785c7, too little to explain the
+  rise alone, so the cause is not traced.
 * flat setup: the SDC's port budgets count from the mean clock arrival at the registers of the
   port's clock (``constraints/surat_msm.func.sdc``, comment above ``at_mean_arrival`` and lines
   64 and 72: ``set clk_at [at_mean_arrival clk]``, ``set_input_delay {*}$clk_at -max 425`` on

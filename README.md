@@ -83,10 +83,11 @@ Closed in this round (each in `doc/implementation.rst` unless named):
 
 Open (each in `signoff/pending` with its figure and cause):
 
-* **Top static drop 1.80% on VDD** against 1.4% (was 1.36% before the leaves were raised: 432
-  BUFx2 delay buffers, 332 of them on the gated tree around the spine centre, where the worst
-  point lies). A denser grid over the spine centre or fewer delay buffers there is the next
-  change; both rebuild from the floorplan or the tree.
+* **Top static drop 1.80% on VDD** against 1.4% (1.36% in the build of 64785c7, at the same
+  place, the gated tree's buffers in the spine centre). Not traced yet: this build added 432 BUFx2
+  delay buffers to the clock leaves, but the clock network's power rose only from 5.98 to
+  6.25 mW (`runs/surat_msm/power.txt`). Reading the voltage map around the spine centre comes
+  next; a denser grid there rebuilds from the floorplan.
 * **Flat setup -15.9 ps at SS on six `grid_dr_ready` paths.** The SDC's port budget counts from
   the mean clock arrival over every flip-flop the session sees; flat timing sees the tiles'
   20,696 registers, which now sit later than the top's own (they are centred on the top's 95th
