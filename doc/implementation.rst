@@ -286,8 +286,12 @@ and ``runs/records/``.
 * Top: 416.88 x 278.10 um, 25,955 cells of its own final; the full sign-off
   (``runs/surat_msm/signoff.txt``) passes every check but ``ir``: static drop 1.80% on VDD
   against 1.4%, at the gated tree's buffers in the spine centre (1.36% at the same place in the
-  build of 64785c7). The cause is not traced: the leaves were raised with 432 BUFx2 cells, but
-  the clock network's power rose only from 5.98 to 6.25 mW.
+  build of 64785c7). Sign-off's voltage map puts the worst points at the west end of rows 610 to
+  613, beside the register file of ``u_bank5``, where the rails end at the macro and are fed
+  from one side: the gated leaf buffer ``clkbuf_4_6__f_gclk`` (BUFx24) and its CTS load stood
+  there before, and the leaf raise put four BUFx2 delay buffers beside them (the clock network as
+  a whole rose only from 5.98 to 6.25 mW). Keeping clock cells off the rows' ends beside macros
+  is the next change.
 * Across both levels (``runs/flat/summary.txt``): clock skew 80.0 ps at SS (105.2 ps before),
   insertion delay 531.0 ps, hold +22.3 ps at SS and +2.3 ps at FF, stall and broadcast nets with
   positive slack; setup -15.9 ps at SS on six input-port paths from ``grid_dr_ready``: the port

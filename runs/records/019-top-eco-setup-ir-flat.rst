@@ -89,7 +89,11 @@ Diagnosis
   ``clkbuf_4_6__f_gclk``, at 1.36 %. That row was rewritten after this record's first version:
   the power by class (``runs/surat_msm/power.txt``, ``make power-breakdown`` on this build) puts
   the clock network at 6.25 mW against 5.98 mW in the build of 64785c7, too little to explain the
-  rise alone, so the cause is not traced.
+  rise alone. Sign-off's VDD voltage map (``build/signoff/surat_msm/ir/VDD.voltage.csv``, read with
+  a short script) has its lowest points, 0.6874 V, at ``clkbuf_4_6__f_gclk`` and ``clkload55``
+  (175.824, 166.59) um and at the row-end cells of rows 610 to 613 beside them, with the delay
+  buffers ``msm_clk_leaf_20177_0`` to ``_3`` at 0.6894 V: the west end of those rows beside the
+  register file of ``u_bank5``, where the rails are fed from one side.
 * flat setup: the SDC's port budgets count from the mean clock arrival at the registers of the
   port's clock (``constraints/surat_msm.func.sdc``, comment above ``at_mean_arrival`` and lines
   64 and 72: ``set clk_at [at_mean_arrival clk]``, ``set_input_delay {*}$clk_at -max 425`` on

@@ -84,10 +84,12 @@ Closed in this round (each in `doc/implementation.rst` unless named):
 Open (each in `signoff/pending` with its figure and cause):
 
 * **Top static drop 1.80% on VDD** against 1.4% (1.36% in the build of 64785c7, at the same
-  place, the gated tree's buffers in the spine centre). Not traced yet: this build added 432 BUFx2
-  delay buffers to the clock leaves, but the clock network's power rose only from 5.98 to
-  6.25 mW (`runs/surat_msm/power.txt`). Reading the voltage map around the spine centre comes
-  next; a denser grid there rebuilds from the floorplan.
+  place). Sign-off's voltage map puts the worst points at the west end of four rows beside the
+  register file of `u_bank5`, where the M1/M2 rails end at the macro: the gated tree's leaf
+  buffer (BUFx24) and its CTS load stood there before, and this build's leaf raise put four BUFx2
+  delay buffers beside them (the clock network's power as a whole rose only from 5.98 to
+  6.25 mW). Next: keep clock buffers and delay chains off row ends beside macros, or a strap down
+  to those rails; either reruns the top from its clock tree or floorplan.
 * **Flat setup -15.9 ps at SS on six `grid_dr_ready` paths.** The SDC's port budget counts from
   the mean clock arrival over every flip-flop the session sees; flat timing sees the tiles'
   20,696 registers, which now sit later than the top's own (they are centred on the top's 95th
