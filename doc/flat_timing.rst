@@ -217,6 +217,13 @@ more than 5 ps at a pin, or a pin that flat timing constrains and the view does 
 It reads the hand-off's views, netlists and parasitics (Surat-MSM hand-off views; ``make
 handoff`` first).
 
+The figures of the subsections below come from the build of commit 64785c7 (results of 3175c3f),
+before the view script left out the SDC's driving cells (commit d20a579). ``runs/flat/views.txt``
+holds the run on the build of b383095: the tile's view is kinder by at most 56.9 ps for setup
+(``op_pass``) and 26.9 ps for hold (``psum_data``) at SS, the top's by 89.5 ps for setup at
+``rst_n`` and 232.4 ps for hold at ``res_data``; the missing derates and the single
+clock-to-output remain, so both views are still defects by the 5 ps rule.
+
 Method
 ------
 
