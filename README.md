@@ -22,7 +22,11 @@ macros beside their tiles, the queue RAM in the west column, the keep-out (green
 sign-off's; see State). Figures come from the flow of commit b383095 (the tile's from d20a579,
 whose tile flow is the same), run incrementally on this machine on 2026-12-22/23 with 8 threads;
 results committed in the commit that carries this README. A clean-checkout `make signoff` of
-b383095 reproduced the tile's sign-off figures exactly (`runs/clean/signoff.txt`). "Sign-off" is
+b383095 at 7 threads (`runs/clean/signoff.txt`) reproduced the tile's sign-off figures exactly,
+but not the top: its placement and tree came out otherwise, its tile clock pins ended 42 ps apart
+on extracted wires (19 ps here) and its ECO left fast hold at -10.3 ps on one endpoint. The
+top's clock balance is not yet robust to such variation; the figures below hold for the 8-thread
+build only. "Sign-off" is
 the project's `signoff` command; only SIGNOFF PASS is signed off.
 
 | target (requirements) | limit | measured | where from | state |
@@ -98,6 +102,8 @@ Open (each in `signoff/pending` with its figure and cause):
   section Views against flat timing): the driving-cell double count is fixed in the view script
   (commit d20a579); the missing derates and the single (latest) clock-to-output come from
   OpenSTA's `write_timing_model` and need a margin at the level above or flat timing.
+* **The top's clock balance is sensitive to placement**: the clean-checkout run at 7 threads gave
+  tile pins 42 ps apart and a fast hold miss after its ECO (`runs/clean/signoff.txt`).
 * **Release 1.0 is not made**: `make release` compares with a committed sign-off record and needs
   SIGNOFF PASS at both levels; the top's drop keeps it closed.
 
