@@ -70,3 +70,4 @@ surat_msm,eco,10.3,,6.8,,0,115934.3,,b383095,2026-12-23,records/019-top-eco-setu
 surat_msm,final,10.3,0.0,2.8,,0,115934.3,25955,b383095,2026-12-23,records/019-top-eco-setup-ir-flat.rst,"after the eco stage: top spread 72.2 ps at SS"
 surat_msm,signoff,2.3,,6.8,,,115934.3,25955,b383095,2026-12-23,records/019-top-eco-setup-ir-flat.rst,"SIGNOFF FAIL: ir only (drop/VDD 1.7999% at clkbuf_4_6__f_gclk), 28 checks pass; 230.0 mW"
 both,flat,-15.9,-25.9,2.3,,,,,b383095,2026-12-23,records/019-top-eco-setup-ir-flat.rst,"FAIL: setup -15.9 ps at SS (grid_dr_ready to u_gridport.gd_sel[0]); skew 80.0 ps PASS; hold +22.3 SS / +2.3 FF"
+surat_msm,eco,20.3,,-10.3,,,115934.3,25344,b383095,2026-12-23,records/020-clean-signoff-7-threads.rst,"clean checkout at 7 threads: tile identical; top differs, tile pins 42 ps apart, one fast hold miss after the ECO"

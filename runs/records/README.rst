@@ -79,4 +79,5 @@ Records
 017    Top clock, first attempt: leaves to the gated mean, chains ahead of the pin buffers (96.5 ps)
 018    ECO keeping the untouched clock nets' wires: 41,592 violations, DRT-0206 on 15 clock nets
 019    Top of b383095: flat skew 80.0 ps; drop 1.80 % and flat port setup -15.9 ps open
+020    Clean-checkout make signoff at 7 threads: tile identical, top differs (tile pins 42 ps apart)
 =====  ==========================================================================================
