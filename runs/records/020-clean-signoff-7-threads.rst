@@ -34,8 +34,13 @@ Diagnosis
 The tile's flow gave the same database at 7 and 8 threads. The top's did not: its tree stage
 raised the tile pins to 310.0 to 327.9 ps on the placement estimate (the BUFx2 steps overshot on
 two tiles), and on extracted wires they spread over 42 ps (18.6 ps in the 8-thread build). The
-ECO's hold repair then left one fast-corner miss. The top's clock balance depends on the
-placement more than its tolerances allow.
+ECO's hold repair then left one fast-corner miss. The top's full sign-off of that run (appended
+to ``runs/clean/signoff.txt``) ended ``SIGNOFF FAIL surat_msm (not signed off): 26 passed;
+failed: slack, electrical``: hold at FF -7.9 ps from ``scan_in[16]`` to
+``u_ingress.in_data[36]`` and two pins at 321.4 and 322.6 ps of slew against 320 ps; its ``ir``
+passed, which fits the local cause of record 019 (the buffers at the row ends beside a register
+file stand where placement puts them). The top's closure depends on the placement more than its
+margins allow.
 
 Fix
 ===

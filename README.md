@@ -24,9 +24,9 @@ whose tile flow is the same), run incrementally on this machine on 2026-12-22/23
 results committed in the commit that carries this README. A clean-checkout `make signoff` of
 b383095 at 7 threads (`runs/clean/signoff.txt`) reproduced the tile's sign-off figures exactly,
 but not the top: its placement and tree came out otherwise, its tile clock pins ended 42 ps apart
-on extracted wires (19 ps here) and its ECO left fast hold at -10.3 ps on one endpoint. The
-top's clock balance is not yet robust to such variation; the figures below hold for the 8-thread
-build only. "Sign-off" is
+on extracted wires (19 ps here) and its top sign-off failed hold at FF (-7.9 ps, one scan
+input) and signal slew (2 pins at 321-323 ps against 320) while its drop passed. The top's
+closure is not yet robust to such variation; the figures below hold for the 8-thread build only. "Sign-off" is
 the project's `signoff` command; only SIGNOFF PASS is signed off.
 
 | target (requirements) | limit | measured | where from | state |
