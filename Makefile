@@ -269,8 +269,14 @@ power-breakdown:
 # 'make signoff' writes, so a release run writes no record itself.
 # ---------------------------------------------------------------------------
 
-.PHONY: signoff release
-signoff:
+.PHONY: signoff release signoff-tools
+# The tools that the run's last step needs are checked before the 2.5-hour
+# build starts, so that a missing one fails the run at once, not at its end.
+signoff-tools:
+	@python3 -c "import pytest" 2>/dev/null || { echo "signoff: python3 has no pytest (python3 -m pip install pytest)"; exit 1; }
+	@command -v iverilog >/dev/null && command -v vvp >/dev/null || { echo "signoff: iverilog or vvp missing (apt-get install iverilog)"; exit 1; }
+	@command -v signoff >/dev/null || { echo "signoff: the signoff command is missing"; exit 1; }
+signoff: signoff-tools
 	@mkdir -p $(ROOT)/build && date +%s > $(ROOT)/build/signoff_start
 	$(MAKE) results SIGNOFF_FLAGS="$(or $(SIGNOFF_FLAGS),--record)"
 	$(MAKE) test-fourstate
