@@ -219,10 +219,14 @@ handoff`` first).
 
 The figures of the subsections below come from the build of commit 64785c7 (results of 3175c3f),
 before the view script left out the SDC's driving cells (commit d20a579). ``runs/flat/views.txt``
-holds the run on the build of b383095: the tile's view is kinder by at most 56.9 ps for setup
-(``op_pass``) and 26.9 ps for hold (``psum_data``) at SS, the top's by 89.5 ps for setup at
-``rst_n`` and 232.4 ps for hold at ``res_data``; the missing derates and the single
-clock-to-output remain, so both views are still defects by the 5 ps rule.
+holds the run of 2026-12-23 (14:53 UTC) on the hand-off of release 1.0 (commit cda9bec, on the
+final databases of the clean-checkout ``make signoff`` of 89a2cc2, run record 024): the tile's
+view is kinder by at most 52.7 ps for setup (``u_tile6/op_off[20]``) and 39.1 ps for hold
+(``u_tile1/psum_data[42]``) at SS (32.1 and 21.6 ps at FF), the top's by 87.2 ps for setup at
+``rst_n`` and 260.8 ps for hold at ``res_data[4]`` at SS (60.5 and 187.6 ps at FF); the missing
+derates and the single clock-to-output remain, so both views are still defects by the 5 ps rule,
+and ``make flat-views`` exits with 1 on them. The run took about 3 minutes (flat sessions 73 s and
+64 s).
 
 Method
 ------

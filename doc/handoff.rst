@@ -236,9 +236,11 @@ Views against flat timing
 FF with flat timing of the hand-off's netlists and parasitics (both levels, loaded as
 ``flow/lib/flat_timing.tcl`` loads them), all under one SDC: the top's hand-off SDC of mode func
 with the reference pins left out. The method and the tables are in Flat timing across the
-hierarchy, section Views against flat timing; the run: ``make flat-views`` on the hand-off above
-(the final databases of the rebuild at commit 64785c7, tile of 17:23 UTC, top of 21:00 UTC on
-2026-12-22), excerpt in ``runs/flat/views.txt``.
+hierarchy, section Views against flat timing; the figures below: ``make flat-views`` on the hand-off
+of the final databases of the rebuild at commit 64785c7 (tile of 17:23 UTC, top of 21:00 UTC on
+2026-12-22). The run on the hand-off of release 1.0 (commit cda9bec, 2026-12-23 14:53 UTC) is the
+excerpt in ``runs/flat/views.txt``: tile view up to 52.7 ps kinder for setup and 39.1 ps for hold,
+top view up to 87.2 ps and 260.8 ps, at SS; the same causes.
 
 Both views are kinder than flat timing by more than 5 ps at many pins, so both are defective by
 the project's rule:

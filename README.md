@@ -87,9 +87,9 @@ Open:
 * **The Liberty views are kinder than flat timing** (`runs/flat/views.txt`, `doc/flat_timing.rst`,
   section Views against flat timing): the missing derates and the single clock-to-output come
   from OpenSTA's `write_timing_model`; the top's ECO allows for them by its tile derate, and an
-  integrator who times the chip with the top's views needs the same margin. The comparison
-  (`make flat-views`) was not run again on the release build; `runs/flat/views.txt` is that of an
-  earlier build.
+  integrator who times the chip with the top's views needs the same margin. `make flat-views` on
+  the release 1.0 hand-off fails by its 5 ps rule: the tile's view is up to 52.7 ps kinder for
+  setup and 39.1 ps for hold, the top's 87.2 ps and 260.8 ps, at SS.
 
 Weaknesses found and not removed: the bench cannot make the stall rise at every stencil point at
 the top's ports (the unit benches of the tile and of a bank controller cover it). SRAM contents kept
