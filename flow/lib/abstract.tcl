@@ -16,6 +16,8 @@
 #     estimates them when it builds and repairs the tree (flow/LEVEL/clock.tcl);
 #     the view's clock tree path (the insertion delay) is what the top's tree
 #     builder balances the tile's clock pins with;
+#   - with MSM_VIEW_FIGURES (the top's hand-off only), flow/lib/view_figures.tcl
+#     then measures each arc with the SDC's derates in the same session;
 #   - beside each view, LEVEL_CORNER.clock gives the registers' mean clock
 #     arrival, with which the top's tree and ECO centre the tiles' registers
 #     on the top's own (flow/surat_msm/clock.tcl and eco.tcl).
@@ -105,3 +107,11 @@ close $fh
 write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 puts "MSM: abstract of $stem at corner $view_corner written"
+
+# The top's hand-off (make handoff sets MSM_VIEW_FIGURES for it alone): the
+# per-pin figures with the SDC's derates, from which flow/lib/handoff_views.py
+# writes the early and the late view. Written after the view and the LEF,
+# which it leaves as they are.
+if { [info exists ::env(MSM_VIEW_FIGURES)] && $::env(MSM_VIEW_FIGURES) ne "" } {
+  source [file join [file dirname [file normalize [info script]]] view_figures.tcl]
+}

@@ -4,6 +4,9 @@
 #
 #   HANDOFF_READ_KIND=liberty HANDOFF_READ_FILE=LIB HANDOFF_READ_CELL=NAME \
 #     openroad -no_splash -exit flow/lib/handoff_read.tcl
+#   HANDOFF_READ_KIND=liberty_pair HANDOFF_READ_FILE=EARLY_LIB \
+#     HANDOFF_READ_MAX_FILE=LATE_LIB HANDOFF_READ_CELL=NAME \
+#     openroad -no_splash -exit flow/lib/handoff_read.tcl
 #   HANDOFF_READ_KIND=lef HANDOFF_READ_FILE=LEF HANDOFF_READ_CELL=NAME \
 #     HANDOFF_READ_TECH=TECH_LEF openroad -no_splash -exit flow/lib/handoff_read.tcl
 #
@@ -50,6 +53,29 @@ if { $handoff_read::kind eq "liberty" } {
   }
   puts "HANDOFF-READ {\"kind\": \"liberty\", \"cell\": \"$handoff_read::cell_name\",\
  \"pins\": [llength $pins], \"arcs\": {[join $role_json {, }]}}"
+} elseif { $handoff_read::kind eq "liberty_pair" } {
+  # An early and a late view, as the level above reads them: the early one
+  # with -min, the late one (HANDOFF_READ_MAX_FILE) with -max.
+  set max_file $::env(HANDOFF_READ_MAX_FILE)
+  if { ![file readable $max_file] || [file size $max_file] == 0 } {
+    handoff_read::fail "$max_file is missing or empty"
+  }
+  if { [catch { read_liberty -min $handoff_read::file } message] } {
+    handoff_read::fail "read_liberty -min: $message"
+  }
+  if { [catch { read_liberty -max $max_file } message] } {
+    handoff_read::fail "read_liberty -max: $message"
+  }
+  set libraries {}
+  foreach cell [get_lib_cells -quiet */$handoff_read::cell_name] {
+    lappend libraries [get_name [$cell liberty_library]]
+  }
+  set libraries [lsort -unique $libraries]
+  if { [llength $libraries] != 2 } {
+    handoff_read::fail "cell $handoff_read::cell_name in [llength $libraries] libraries ($libraries), expected 2"
+  }
+  puts "HANDOFF-READ {\"kind\": \"liberty_pair\", \"cell\": \"$handoff_read::cell_name\",\
+ \"libraries\": \[[join [lmap l $libraries { format {"%s"} $l }] {, }]\], \"min_max\": \"yes\"}"
 } elseif { $handoff_read::kind eq "lef" } {
   if { [catch { read_lef $::env(HANDOFF_READ_TECH) } message] } {
     handoff_read::fail "read_lef of the technology: $message"

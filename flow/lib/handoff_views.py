@@ -1,0 +1,353 @@
+#!/usr/bin/env python3
+"""The top's hand-off Liberty views as an early and a late view per corner (doc/handoff.rst,
+section Liberty views).
+
+OpenSTA's write_timing_model (flow/lib/abstract.tcl) writes one view per corner: it sets the SDC's
+derates aside, and its one clock-to-output delay is the latest, which then also stands for the
+earliest. flow/lib/view_figures.tcl measures, in the same session, each arc's figure with the
+SDC's derates ('derated') and without them ('plain'). This script writes two views from
+write_timing_model's view and those figures:
+
+``LEVEL_CORNER_early.lib``  library LEVEL_early: clock-to-output the earliest arrival with the
+                            derates; read with read_liberty -min
+``LEVEL_CORNER_late.lib``   library LEVEL_late: clock-to-output the latest arrival with the
+                            derates; read with read_liberty -max
+
+Both carry the same setup and hold requirements with the derates (setup: late data, early clock;
+hold: early data, late clock) and write_timing_model's clock tree paths and output transitions.
+A clock-to-output table keeps its load dependence and is moved by the difference between the
+figure and write_timing_model's own value at the pin's load (the table at the pin's capacitance).
+
+It stops (exit 1) when an arc of the view has no figure, when a plain figure differs from the
+view's value by more than the tolerance (then the two measured different things), when a figure
+names an arc that the view does not have, when a derated margin is smaller than its plain one, or
+when an earliest clock-to-output exceeds the latest. ``check`` reads an early and a late view
+back and checks the pair (the same checks in both, the same cell and pins, early clock-to-output
+at most the late one, distinct library names).
+"""
+
+from __future__ import annotations
+
+import argparse
+import re
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+GENERATOR = "flow/lib/handoff_views.py"
+ROLES = ("early", "late")
+CHECK_TYPES = {"setup_rising": ("rise", "setup"), "setup_falling": ("fall", "setup"),
+               "hold_rising": ("rise", "hold"), "hold_falling": ("fall", "hold")}
+OUTPUT_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
+
+
+class ViewError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------------------------
+
+def read_figures(text: str, source: str = "figures") -> dict[tuple, tuple[float, float]]:
+    """{(kind, pin, rf, clock, edge, check): (derated, plain)} from flow/lib/view_figures.tcl."""
+    figures = {}
+    ended = False
+    for number, line in enumerate(text.split("\n"), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        if ended:
+            raise ViewError(f"{source}:{number}: text after 'end'")
+        if line.strip() == "end":
+            ended = True
+            continue
+        words = line.split("\t")
+        if len(words) != 8 or words[0] not in ("input", "output"):
+            raise ViewError(f"{source}:{number}: cannot read '{line[:80]}'")
+        try:
+            derated, plain = float(words[6]), float(words[7])
+        except ValueError as error:
+            raise ViewError(f"{source}:{number}: a figure is not a number: {words[6:]}") from error
+        figures[tuple(words[:6])] = (derated, plain)
+    if not ended:
+        raise ViewError(f"{source}: truncated (no 'end' line)")
+    if not figures:
+        raise ViewError(f"{source}: no figures")
+    return figures
+
+
+# ---------------------------------------------------------------------------------------------
+# Liberty
+# ---------------------------------------------------------------------------------------------
+
+def numbers(text: str) -> list[float]:
+    return [float(v) for v in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", text)]
+
+
+def lookup(index: list[float], values: list[float], x: float) -> float:
+    """A one-axis table at x, extrapolated linearly beyond its ends, as OpenSTA looks it up."""
+    if len(values) == 1:
+        return values[0]
+    if len(index) != len(values):
+        raise ViewError(f"a table with {len(index)} index points and {len(values)} values")
+    i = 0
+    while i < len(index) - 2 and x > index[i + 1]:
+        i += 1
+    x0, x1, y0, y1 = index[i], index[i + 1], values[i], values[i + 1]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+@dataclass
+class Arc:
+    """One value group of a timing() group: a check's rise_ or fall_constraint, or a
+    clock-to-output's cell_rise or cell_fall."""
+    pin: str
+    clock: str
+    edge: str
+    kind: str          # input or output
+    check: str         # setup, hold (inputs); clock_to_output (outputs)
+    rf: str
+    line: int          # index of the values(...) line
+    index: list[float] = field(default_factory=list)
+    values: list[float] = field(default_factory=list)
+    capacitance: float | None = None
+
+
+def liberty_arcs(lines: list[str]) -> tuple[list[Arc], dict[str, float], str]:
+    """The check and clock-to-output values of a write_timing_model view, the pins'
+    capacitances, and its cell name."""
+    cell = None
+    arcs: list[Arc] = []
+    caps: dict[str, float] = {}
+    pin = None
+    related = None
+    timing_type = None
+    group = None
+    index: list[float] = []
+    for number, line in enumerate(lines):
+        s = line.strip()
+        m = re.match(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)', s)
+        if m:
+            cell = m.group(1)
+        m = re.match(r'pin\("([^"]+)"\)\s*\{', s)
+        if m:
+            pin = m.group(1)
+            related = timing_type = group = None
+            continue
+        if pin is None:
+            continue
+        m = re.match(r"capacitance\s*:\s*([-\d.eE+]+)", s)
+        if m and pin not in caps:
+            caps[pin] = float(m.group(1))
+        if s.startswith("timing()"):
+            related = timing_type = group = None
+            continue
+        m = re.match(r'related_pin\s*:\s*"([^"]+)"', s)
+        if m:
+            related = m.group(1)
+            continue
+        m = re.match(r"timing_type\s*:\s*(\w+)", s)
+        if m:
+            timing_type = m.group(1)
+            continue
+        m = re.match(r"(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|"
+                     r"fall_transition)\s*\(", s)
+        if m:
+            group = m.group(1)
+            index = []
+            continue
+        if s.startswith("index_1("):
+            index = numbers(s.split("(", 1)[1])
+            continue
+        if s.startswith("values(") and group is not None:
+            values = numbers(s.split("(", 1)[1])
+            if timing_type in CHECK_TYPES and group in ("rise_constraint", "fall_constraint"):
+                edge, check = CHECK_TYPES[timing_type]
+                arcs.append(Arc(pin, related, edge, "input", check, group.split("_")[0], number,
+                                index, values))
+            elif timing_type in OUTPUT_TYPES and group in ("cell_rise", "cell_fall"):
+                arcs.append(Arc(pin, related, OUTPUT_TYPES[timing_type], "output",
+                                "clock_to_output", group.split("_")[1], number, index, values))
+            elif timing_type in CHECK_TYPES or timing_type in OUTPUT_TYPES:
+                if group not in ("rise_transition", "fall_transition"):
+                    raise ViewError(f"line {number + 1}: group {group} in a {timing_type} arc")
+            group = None
+    if cell is None:
+        raise ViewError("no cell in the view")
+    for arc in arcs:
+        arc.capacitance = caps.get(arc.pin)
+    return arcs, caps, cell
+
+
+def values_line(line: str, values: list[float]) -> str:
+    indent = line[:len(line) - len(line.lstrip())]
+    return f'{indent}values("{",".join(f"{v:.5f}" for v in values)}");'
+
+
+def write_views(lib_text: str, figures: dict, tolerance: float, source: str
+                ) -> tuple[dict[str, str], list[str]]:
+    """The early and the late view's text, and a summary."""
+    lines = lib_text.split("\n")
+    arcs, _, cell = liberty_arcs(lines)
+    if not arcs:
+        raise ViewError("the view has no setup, hold or clock-to-output value")
+    out = {role: list(lines) for role in ROLES}
+    used = set()
+    problems = []
+    shifts = {"setup": [], "hold": [], "late": [], "early": []}
+    for arc in arcs:
+        where = f"{arc.pin} {arc.rf} ({arc.check} against {arc.clock} {arc.edge})"
+        if arc.kind == "input":
+            key = ("input", arc.pin, arc.rf, arc.clock, arc.edge, arc.check)
+            if key not in figures:
+                problems.append(f"{where}: no figure")
+                continue
+            used.add(key)
+            derated, plain = figures[key]
+            view = arc.values[0]
+            if len(arc.values) != 1:
+                problems.append(f"{where}: not a scalar check")
+                continue
+            if abs(plain - view) > tolerance:
+                problems.append(f"{where}: the plain figure {plain:.2f} differs from the view's "
+                                f"{view:.2f}")
+            if derated < plain - tolerance:
+                problems.append(f"{where}: derated {derated:.2f} below plain {plain:.2f}")
+            shifts[arc.check].append(derated - view)
+            for role in ROLES:
+                out[role][arc.line] = values_line(lines[arc.line], [derated])
+        else:
+            keys = {role: ("output", arc.pin, arc.rf, arc.clock, arc.edge, role) for role in ROLES}
+            missing = [k for k in keys.values() if k not in figures]
+            if missing:
+                problems.append(f"{where}: no figure {missing[0][5]}")
+                continue
+            used.update(keys.values())
+            if arc.capacitance is None:
+                problems.append(f"{where}: the pin has no capacitance")
+                continue
+            own = lookup(arc.index, arc.values, arc.capacitance)
+            late, plain_late = figures[keys["late"]]
+            early = figures[keys["early"]][0]
+            if abs(plain_late - own) > tolerance:
+                problems.append(f"{where}: the plain latest arrival {plain_late:.2f} differs from "
+                                f"the view's {own:.2f} at {arc.capacitance} fF")
+            if early > late + tolerance:
+                problems.append(f"{where}: earliest {early:.2f} after the latest {late:.2f}")
+            for role, target in (("early", early), ("late", late)):
+                shifts[role].append(target - own)
+                out[role][arc.line] = values_line(lines[arc.line],
+                                                  [v + target - own for v in arc.values])
+    extra = sorted(k for k in figures if k not in used)
+    if extra:
+        problems.append(f"{len(extra)} figure(s) for arcs the view does not have, first "
+                        f"{' '.join(extra[0])}")
+    if problems:
+        raise ViewError(f"{len(problems)} problem(s): " + "; ".join(problems[:6]))
+    texts = {}
+    for role in ROLES:
+        body = "\n".join(out[role])
+        body, count = re.subn(r"^library\s*\(\s*\"?[^)\"]+\"?\s*\)",
+                              f"library ({cell}_{role})", body, count=1, flags=re.M)
+        if count != 1:
+            raise ViewError("no library statement")
+        head = (f"/* Generated by {GENERATOR} from {source} (write_timing_model) and the\n"
+                f"   per-pin figures of flow/lib/view_figures.tcl in the same session: the {role}\n"
+                f"   view of {cell}, read with read_liberty {'-min' if role == 'early' else '-max'}."
+                f"\n   Setup and hold with the SDC's derates (setup: late data, early clock; hold:\n"
+                f"   early data, late clock); clock-to-output the {'earliest' if role == 'early' else 'latest'}"
+                f" arrival with the\n   derates. The block's on-chip variation is in the arcs: "
+                f"time the cell without\n   cell delay derates of the level above. */\n")
+        texts[role] = head + body
+    summary = []
+    for name, values in shifts.items():
+        if values:
+            summary.append(f"{name} {len(values)} values, moved by {min(values):+.1f} to "
+                           f"{max(values):+.1f} ps")
+    return texts, summary
+
+
+# ---------------------------------------------------------------------------------------------
+# Pair check
+# ---------------------------------------------------------------------------------------------
+
+def check_pair(early_text: str, late_text: str, tolerance: float = 0.01) -> list[str]:
+    """Faults of an early and late view pair (empty when it is a pair)."""
+    faults = []
+    names = []
+    for role, text in (("early", early_text), ("late", late_text)):
+        m = re.search(r'^library\s*\(\s*"?([^)"\s]+)"?\s*\)', text, re.M)
+        names.append(m.group(1) if m else None)
+        if not m:
+            faults.append(f"the {role} view has no library statement")
+    if names[0] is not None and names[0] == names[1]:
+        faults.append(f"both views are library {names[0]} (one would replace the other)")
+    try:
+        early_arcs, early_caps, early_cell = liberty_arcs(early_text.split("\n"))
+        late_arcs, late_caps, late_cell = liberty_arcs(late_text.split("\n"))
+    except ViewError as error:
+        return faults + [str(error)]
+    if early_cell != late_cell:
+        faults.append(f"cells {early_cell} and {late_cell}")
+    if set(early_caps) != set(late_caps):
+        faults.append(f"pins differ: {sorted(set(early_caps) ^ set(late_caps))[:4]}")
+    key = lambda a: (a.pin, a.clock, a.edge, a.check, a.rf)
+    early = {key(a): a for a in early_arcs}
+    late = {key(a): a for a in late_arcs}
+    if set(early) != set(late):
+        faults.append(f"arcs differ: {sorted(set(early) ^ set(late))[:3]}")
+    checks = outputs = 0
+    for k in sorted(set(early) & set(late)):
+        a, b = early[k], late[k]
+        if a.kind == "input":
+            checks += 1
+            if a.values != b.values:
+                faults.append(f"{k[0]} {k[3]} {k[4]}: {a.values} in the early view, {b.values} "
+                              "in the late")
+        else:
+            outputs += 1
+            if len(a.values) != len(b.values) or any(x > y + tolerance
+                                                     for x, y in zip(a.values, b.values)):
+                faults.append(f"{k[0]} clock-to-output {k[4]}: the early view's is later than "
+                              "the late view's")
+    if checks == 0 or outputs == 0:
+        faults.append(f"{checks} check and {outputs} clock-to-output values in the pair")
+    return faults
+
+
+def main(argv: list[str] | None = None) -> int:
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    sub = parser.add_subparsers(dest="command", required=True)
+    p = sub.add_parser("write")
+    p.add_argument("--lib", type=Path, required=True, help="write_timing_model's view")
+    p.add_argument("--figures", type=Path, required=True, help="flow/lib/view_figures.tcl's file")
+    p.add_argument("--early", type=Path, required=True)
+    p.add_argument("--late", type=Path, required=True)
+    p.add_argument("--tolerance", type=float, default=0.5, help="plain figure against the view, ps")
+    p = sub.add_parser("check")
+    p.add_argument("--early", type=Path, required=True)
+    p.add_argument("--late", type=Path, required=True)
+    args = parser.parse_args(argv)
+    try:
+        if args.command == "write":
+            figures = read_figures(args.figures.read_text(), str(args.figures))
+            texts, summary = write_views(args.lib.read_text(), figures, args.tolerance,
+                                         args.lib.name)
+            for role, path in (("early", args.early), ("late", args.late)):
+                path.parent.mkdir(parents=True, exist_ok=True)
+                tmp = path.with_name(path.name + ".tmp")
+                tmp.write_text(texts[role])
+                tmp.replace(path)
+            print(f"handoff_views: {args.early.name} and {args.late.name}: " + "; ".join(summary))
+            return 0
+        faults = check_pair(args.early.read_text(), args.late.read_text())
+        for fault in faults:
+            print(f"handoff_views: {fault}", file=sys.stderr)
+        return 1 if faults else 0
+    except (OSError, ViewError) as error:
+        print(f"handoff_views: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

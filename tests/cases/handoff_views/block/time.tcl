@@ -1,0 +1,37 @@
+# The level above the small block, timed one way (HV_KIND): flat (the block's netlist),
+# pair (the early view with -min, the late view with -max, the block's cell without cell
+# delay derates) or single (write_timing_model's view alone, as before). Prints one line
+# per port: 'SLACK port setup hold' (ps). Settings from the environment: HV_KIND, HV_LIBS,
+# HV_CASE, HV_OUT.
+set kind $::env(HV_KIND)
+foreach lib $::env(HV_LIBS) {
+  read_liberty $lib
+}
+switch -- $kind {
+  flat {
+    read_verilog $::env(HV_CASE)/blk.v
+  }
+  pair {
+    read_liberty -min $::env(HV_OUT)/blk_early.lib
+    read_liberty -max $::env(HV_OUT)/blk_late.lib
+  }
+  single {
+    read_liberty $::env(HV_OUT)/blk.lib
+  }
+  default {
+    error "HV_KIND is '$kind'"
+  }
+}
+read_verilog $::env(HV_CASE)/top.v
+link_design top
+read_sdc $::env(HV_CASE)/top.sdc
+if { $kind eq "pair" } {
+  set cells [get_lib_cells */blk]
+  set_timing_derate -early -cell_delay 1.0 $cells
+  set_timing_derate -late -cell_delay 1.0 $cells
+}
+foreach port { din dout } {
+  set setup [expr { [get_property [get_ports $port] slack_max] }]
+  set hold [expr { [get_property [get_ports $port] slack_min] }]
+  puts [format "SLACK %s %.3f %.3f" $port $setup $hold]
+}

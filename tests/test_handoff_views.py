@@ -1,0 +1,199 @@
+"""Tests of the early and late Liberty views of the top's hand-off (doc/handoff.rst, section
+Liberty views): flow/lib/view_figures.tcl, flow/lib/handoff_views.py and the pair checks of
+flow/lib/handoff_check.py.
+
+tests/cases/handoff_views/minmax: two hand-written views of a block, each of whose values differs
+from the other's; OpenSTA, reading the early one with read_liberty -min and the late one with
+-max, must take the earliest clock-to-output and the hold time from the early view and the latest
+clock-to-output and the setup time from the late view. Read without -min and -max (planted), it
+does not.
+
+tests/cases/handoff_views/block: a small block of ASAP7 cells, its view written as
+flow/lib/abstract.tcl writes a level's (write_timing_model, then view_figures.tcl in the same
+OpenSTA session), the early and the late view written by handoff_views.py, and the level above
+timed three ways: flat, with the pair, and with write_timing_model's view alone (planted). The
+pair must give flat timing's slacks within 1 ps at both ports; the single view does not.
+
+tests/cases/handoff_views/planted: figure files and view pairs with one fault each, which
+handoff_views.py and handoff_check.py must refuse.
+
+The timing sessions need OpenSTA (sta), OpenROAD (openroad) and the ASAP7 Liberty files of ORFS
+(FLOW_HOME, by default /opt/orfs/flow); a test whose tool is missing fails.
+"""
+
+from __future__ import annotations
+
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "flow" / "lib"))
+import handoff_check  # noqa: E402
+import handoff_views  # noqa: E402
+
+CASES = ROOT / "tests" / "cases" / "handoff_views"
+PLANTED = CASES / "planted"
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+NLDM = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
+LIBS = [NLDM / "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+        NLDM / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"]
+TOLERANCE = 1.0
+
+
+def tool(name: str) -> str:
+    path = shutil.which(name)
+    assert path, f"{name} is not on PATH: the test cannot run"
+    return path
+
+
+def sta(script: Path, env: dict, cwd: Path) -> str:
+    result = subprocess.run([tool("sta"), "-no_splash", "-threads", "1", "-exit", str(script)],
+                            env=dict(os.environ, **env), cwd=cwd, capture_output=True, text=True,
+                            timeout=300)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return result.stdout
+
+
+# ---------------------------------------------------------------------------------------------
+# Which view OpenSTA takes for which check
+# ---------------------------------------------------------------------------------------------
+
+def view_values(read: str, tmp_path: Path) -> dict[tuple[str, str], float]:
+    out = sta(CASES / "minmax" / "run.tcl", {"MM_READ": read}, tmp_path)
+    values = {}
+    for min_max, pin, value in re.findall(r"^VIEW (\w+) (\w+) ([-\d.]+)$", out, re.M):
+        values[(min_max, pin)] = float(value)
+    return values
+
+
+def used_as_pair(values: dict[tuple[str, str], float]) -> bool:
+    """The early view for hold and the earliest clock-to-output, the late view for setup and the
+    latest clock-to-output (the values of tests/cases/handoff_views/minmax)."""
+    return values == {("max", "dout"): 500.0, ("min", "dout"): 200.0,
+                      ("max", "d"): 33.0, ("min", "d"): 22.0}
+
+
+def test_min_max_read_gives_early_view_for_hold_late_for_setup(tmp_path):
+    values = view_values("min_max", tmp_path)
+    assert used_as_pair(values), values
+
+
+def test_plain_read_is_not_a_pair(tmp_path):
+    # Planted: both views read without -min and -max; the netlist takes one of them for both.
+    values = view_values("plain", tmp_path)
+    assert values and not used_as_pair(values), values
+
+
+# ---------------------------------------------------------------------------------------------
+# The small block: views against flat timing
+# ---------------------------------------------------------------------------------------------
+
+@pytest.fixture(scope="module")
+def block(tmp_path_factory):
+    for lib in LIBS:
+        assert lib.is_file(), f"{lib} is missing: the test cannot run"
+    out = tmp_path_factory.mktemp("block")
+    env = {"HV_LIBS": " ".join(str(l) for l in LIBS), "HV_CASE": str(CASES / "block"),
+           "HV_OUT": str(out), "HV_ROOT": str(ROOT), "MSM_VIEW_FIGURES": str(out / "blk.figures.tsv"),
+           "DESIGN_NAME": "blk", "CORNERS": "slow"}
+    sta(CASES / "block" / "view.tcl", env, out)
+    assert handoff_views.main(["write", "--lib", str(out / "blk.lib"), "--figures",
+                               str(out / "blk.figures.tsv"), "--early", str(out / "blk_early.lib"),
+                               "--late", str(out / "blk_late.lib")]) == 0
+    slacks = {}
+    for kind in ("flat", "pair", "single"):
+        text = sta(CASES / "block" / "time.tcl", dict(env, HV_KIND=kind), out)
+        found = re.findall(r"^SLACK (\w+) ([-\d.]+) ([-\d.]+)$", text, re.M)
+        assert len(found) == 2, text
+        slacks[kind] = {(port, check): float(value) for port, setup, hold in found
+                        for check, value in (("setup", setup), ("hold", hold))}
+    return out, slacks
+
+
+def differences(slacks: dict, kind: str) -> dict[tuple[str, str], float]:
+    """View minus flat slack at each port and check (positive: the view is kinder)."""
+    return {key: slacks[kind][key] - slacks["flat"][key] for key in slacks["flat"]}
+
+
+def test_pair_matches_flat_timing(block):
+    _, slacks = block
+    found = differences(slacks, "pair")
+    assert all(abs(v) <= TOLERANCE for v in found.values()), found
+
+
+def test_single_view_is_seen_to_fail(block):
+    # Planted: write_timing_model's view alone, no derates and one clock-to-output.
+    _, slacks = block
+    found = differences(slacks, "single")
+    assert any(v > TOLERANCE for v in found.values()), found
+
+
+def test_pair_of_the_block_is_a_pair(block):
+    out, _ = block
+    assert handoff_views.check_pair((out / "blk_early.lib").read_text(),
+                                    (out / "blk_late.lib").read_text()) == []
+
+
+# ---------------------------------------------------------------------------------------------
+# Planted figures and pairs
+# ---------------------------------------------------------------------------------------------
+
+def write(figures: str, tmp_path: Path) -> int:
+    return handoff_views.main(["write", "--lib", str(PLANTED / "view.lib"), "--figures",
+                               str(PLANTED / figures), "--early", str(tmp_path / "e.lib"),
+                               "--late", str(tmp_path / "l.lib")])
+
+
+def test_good_figures_write_a_pair(tmp_path):
+    assert write("good.tsv", tmp_path) == 0
+    early, late = (tmp_path / "e.lib").read_text(), (tmp_path / "l.lib").read_text()
+    assert handoff_views.check_pair(early, late) == []
+    assert "library (blk_early)" in early and "library (blk_late)" in late
+
+
+@pytest.mark.parametrize("name, message", [
+    ("plain_differs.tsv", "differs from the view's"),
+    ("missing.tsv", "no figure"),
+    ("extra.tsv", "arcs the view does not have"),
+    ("truncated.tsv", "truncated"),
+    ("early_after_late.tsv", "after the latest"),
+])
+def test_planted_figures_fail(tmp_path, capsys, name, message):
+    assert write(name, tmp_path) == 1
+    assert message in capsys.readouterr().err
+    assert not (tmp_path / "e.lib").exists()
+
+
+@pytest.mark.parametrize("name, message", [
+    ("pair_late_same_library.lib", "one would replace the other"),
+    ("pair_late_checks_differ.lib", "in the early view"),
+    ("pair_late_earlier.lib", "later than the late view's"),
+])
+def test_planted_pairs_fail(name, message):
+    faults = handoff_views.check_pair((PLANTED / "pair_early.lib").read_text(),
+                                      (PLANTED / name).read_text())
+    assert faults and any(message in f for f in faults), faults
+
+
+def test_handoff_check_pair_read(tmp_path):
+    tool("openroad")
+    report = handoff_check.Report()
+    handoff_check.check_pair("blk", PLANTED / "pair_early.lib", PLANTED / "pair_late.lib", "", 120,
+                             report)
+    assert report.failed == 0, report.lines
+    # Planted: the late view named as the early one; one library replaces the other.
+    report = handoff_check.Report()
+    handoff_check.check_pair("blk", PLANTED / "pair_early.lib",
+                             PLANTED / "pair_late_same_library.lib", "", 120, report)
+    assert report.failed == 2, report.lines
+
+
+def test_handoff_check_self_test_sees_the_pair_faults():
+    tool("openroad")
+    assert handoff_check.self_test("", 120) == []
