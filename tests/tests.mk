@@ -45,4 +45,4 @@ test-runs-table:
 test-power-breakdown:
 	cd $(ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_power_breakdown.py
 
-ci: test-model test-bench test-lanes test-units checks-test test-flat-summary test-runs-table test-targets test-flat-views test-power-breakdown test-fourstate signoff-function ci-synth-early
+ci: test-model test-bench test-lanes test-units checks-test test-flat-summary test-runs-table test-targets test-flat-views test-handoff-views test-power-breakdown test-fourstate signoff-function ci-synth-early

@@ -23,7 +23,12 @@
 #   LEVEL.MODE.sdc         constraints of each mode (flow/lib/handoff_sdc.tcl,
 #                          flow/lib/handoff_sdc.py)
 #   LEVEL_CORNER.lib       Liberty timing view of each corner
-#                          (flow/lib/abstract.tcl, one corner a session)
+#                          (flow/lib/abstract.tcl, one corner a session); for
+#                          the levels of HANDOFF_EARLY_LATE an early and a
+#                          late view instead, LEVEL_CORNER_early.lib (read with
+#                          read_liberty -min) and LEVEL_CORNER_late.lib (-max),
+#                          with the SDC's derates (flow/lib/view_figures.tcl
+#                          in the same session, flow/lib/handoff_views.py)
 
 HANDOFF_ROOT := $(or $(ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
 HANDOFF_FLOW_BUILD ?= $(or $(FLOW_BUILD),$(HANDOFF_ROOT)/build/flow)
@@ -48,6 +53,13 @@ HANDOFF_BLOCKS_surat_msm := msm_tile
 # driving cell on the clocks (handoff_sdc.py --view); the tile's from its
 # project SDC with MSM_VIEW, as the flow writes them (flow/lib/abstract.tcl).
 HANDOFF_VIEW_SDC_surat_msm := $(HANDOFF_WORK)/sdc/surat_msm.func.view.sdc
+# Levels whose hand-off gets an early and a late view per corner, with the
+# SDC's derates, in place of write_timing_model's one view: the top's, which
+# the chip times with. The tile's views stay those that the top was built with.
+HANDOFF_EARLY_LATE := surat_msm
+handoff_early_late = $(filter $(1),$(HANDOFF_EARLY_LATE))
+# The Liberty files of a level in the hand-off. $(call handoff_libs,LEVEL)
+handoff_libs = $(foreach c,$(HANDOFF_CORNERS),$(if $(call handoff_early_late,$(1)),$(1)_$(c)_early.lib $(1)_$(c)_late.lib,$(1)_$(c).lib))
 
 handoff_results = $(HANDOFF_WORK)/$(1)/results/asap7/$(1)/base
 handoff_flow_results = $(abspath $(HANDOFF_FLOW_BUILD))/$(1)/results/asap7/$(1)/base
@@ -154,7 +166,10 @@ handoff-sdc-msm_tile-scan_shift: handoff-sdc-msm_tile-func
 # Liberty view of one corner: flow/lib/abstract.tcl on the final database, the
 # corner alone in the session. The top's sessions read the tile's hand-off
 # views of their corner. The corners of a level run one after another (each
-# session also writes the level's LEF beside the views).
+# session also writes the level's LEF beside the views). For a level of
+# HANDOFF_EARLY_LATE the session also writes the figures with the derates
+# (LEVEL_CORNER.figures.tsv), and flow/lib/handoff_views.py writes the early
+# and the late view from them and write_timing_model's view.
 handoff_prev_corner_typ = slow
 handoff_prev_corner_fast = typ
 define handoff_view_rules
@@ -163,8 +178,11 @@ handoff-view-$(1)-$(2): handoff-inputs $(if $(HANDOFF_VIEW_SDC_$(1)),handoff-sdc
 	$(call handoff_orfs,$(1),run,RUN_SCRIPT=$(HANDOFF_ROOT)/flow/lib/abstract.tcl \
 	  RUN_LOG_NAME_STEM=handoff_abstract_$(2) CORNERS=$(2) \
 	  $(if $(HANDOFF_VIEW_SDC_$(1)),MSM_SDC_FILE=$(HANDOFF_VIEW_SDC_$(1))),\
-	  MSM_ABSTRACT_SOURCE=6_final,$(1)_view_$(2))
+	  MSM_ABSTRACT_SOURCE=6_final $(if $(call handoff_early_late,$(1)),MSM_VIEW_FIGURES=$(call handoff_results,$(1))/$(1)_$(2).figures.tsv),$(1)_view_$(2))
 	@test -s $(call handoff_results,$(1))/$(1)_$(2).lib || { echo "handoff: no $(1)_$(2).lib"; exit 1; }
+	$(if $(call handoff_early_late,$(1)),@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_views.py write \
+	  --lib $(call handoff_results,$(1))/$(1)_$(2).lib --figures $(call handoff_results,$(1))/$(1)_$(2).figures.tsv \
+	  --early $(call handoff_results,$(1))/$(1)_$(2)_early.lib --late $(call handoff_results,$(1))/$(1)_$(2)_late.lib)
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rules,$(l),$(c)))))
 $(foreach l,$(HANDOFF_LEVELS),$(eval handoff-views-$(l): $(addprefix handoff-view-$(l)-,$(HANDOFF_CORNERS))))
@@ -207,7 +225,7 @@ handoff-collect: $(foreach l,$(HANDOFF_LEVELS),handoff-sdc-$(l) handoff-views-$(
 	  cp $(call handoff_results,$(l))/6_final.spef $(HANDOFF_OUT)/$(l)/$(l).spef && \
 	  cp $(call handoff_results,$(l))/scan_chains.txt $(HANDOFF_OUT)/$(l)/scan_chains.txt && \
 	  $(foreach m,$(HANDOFF_MODES),cp $(call handoff_sdc_state,$(l),$(m)).sdc $(HANDOFF_OUT)/$(l)/$(l).$(m).sdc && ) \
-	  $(foreach c,$(HANDOFF_CORNERS),cp $(call handoff_results,$(l))/$(l)_$(c).lib $(HANDOFF_OUT)/$(l)/$(l)_$(c).lib && ) \
+	  $(foreach f,$(call handoff_libs,$(l)),cp $(call handoff_results,$(l))/$(f) $(HANDOFF_OUT)/$(l)/$(f) && ) \
 	  true && ) true
 	@echo "handoff: views in $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_LEVELS))"
 
@@ -221,9 +239,16 @@ handoff-check: handoff-collect
 	test -n "$$tech_lef" -a -n "$$rcx" || { echo "handoff: ORFS gave no TECH_LEF or RCX_RULES"; exit 1; }; \
 	cd $(HANDOFF_ROOT) && taskset -c $(HANDOFF_CPUS) python3 flow/lib/handoff_check.py \
 	  --out $(HANDOFF_OUT) --work $(HANDOFF_WORK) --levels '$(HANDOFF_LEVELS)' \
-	  --modes '$(HANDOFF_MODES)' --tech-lef $$tech_lef --rcx-rules $$rcx \
+	  --modes '$(HANDOFF_MODES)' --early-late '$(HANDOFF_EARLY_LATE)' --tech-lef $$tech_lef --rcx-rules $$rcx \
 	  --elapsed "took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/started) )) s up to the checks"
 	@echo "handoff: make handoff took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/started) )) s"
+
+# The early and late views' tests (tests/test_handoff_views.py): OpenSTA reading
+# an early and a late view with -min and -max, a small block's pair against its
+# flat timing, and the planted figures and pairs that must fail.
+.PHONY: test-handoff-views
+test-handoff-views:
+	cd $(HANDOFF_ROOT) && taskset -c $(HANDOFF_CPUS) python3 -m pytest -q -p no:cacheprovider tests/test_handoff_views.py
 
 # The views against flat timing (make flat-views) compare the hand-off's
 # views, on the hand-off's netlists and parasitics.
