@@ -2,7 +2,8 @@
 
 tests/cases/flat_views/good holds a hand-written set of one corner's three sessions
 (flat, top_view, tile_view), the two Liberty views and the comparison SDC, in which every view is
-at most 2.2 ps kinder than flat timing. tests/cases/flat_views/planted holds session files with
+at most 2.2 ps kinder than flat timing; its top_view session read the top's early and late views
+with -min and -max, the view's cell without cell delay derates. tests/cases/flat_views/planted holds session files with
 one fault each, which replace their good counterpart. Each test runs the comparison as
 make flat-views does (the 'compare' command) and checks its verdict. No timing session runs.
 """
@@ -85,6 +86,9 @@ def test_arc_missing_from_the_view_is_a_defect(tmp_path, capsys):
 
 
 @pytest.mark.parametrize("name, message", [
+    ("top_view_ss_single_view.tsv", "did not read an early view with read_liberty -min and a late "
+     "view with -max (read: plain surat_msm_slow.lib)"),
+    ("top_view_ss_derated_view.tsv", "did not keep the view's cell from cell delay derates"),
     ("flat_ss_truncated.tsv", "truncated (no 'end' line)"),
     ("flat_ss_unparsed.tsv", "cannot read 'port\tpart_valid\tinput\t20.00'"),
     ("tile_view_ss_error.tsv", "the session recorded an error: flat_tile_pins"),

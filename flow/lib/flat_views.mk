@@ -5,7 +5,9 @@
 #
 #   make flat-views    the comparison SDC and the wrapper of the top's view,
 #                      then at each corner three OpenSTA sessions
-#                      (flow/lib/flat_views.tcl: flat, top_view, tile_view),
+#                      (flow/lib/flat_views.tcl: flat, top_view, tile_view;
+#                      top_view reads the top's early view with -min and its
+#                      late view with -max, as the chip's owner reads them),
 #                      then the tables in FV_OUT and the excerpt FV_RUNS
 #                      (flow/lib/flat_views.py); fails on a defect (a view
 #                      kinder than flat timing by more than FV_THRESHOLD ps)
@@ -27,6 +29,9 @@ FV_TILE_V ?= $(FV_HANDOFF)/msm_tile/msm_tile.v
 FV_TILE_SPEF ?= $(FV_HANDOFF)/msm_tile/msm_tile.spef
 FV_TOP_SDC ?= $(FV_HANDOFF)/surat_msm/surat_msm.func.sdc
 FV_INPUTS ?= $(FV_HANDOFF)/work/inputs.tsv
+# The top's views: an early and a late view per corner (make handoff), which
+# the top_view session reads with read_liberty -min and -max. $(call fv_top_lib,CORNER,ROLE)
+fv_top_lib = $(FV_HANDOFF)/surat_msm/surat_msm_$(FV_VIEW_CORNER_$(1))_$(2).lib
 # Corners: ss and ff, the hand-off's slow and fast views.
 FV_CORNERS ?= ss ff
 FV_VIEW_CORNER_ss := slow
@@ -56,12 +61,12 @@ flat-views: flat-views-compare
 flat-views-prepare:
 	@mkdir -p $(FV_OUT)/sessions
 	@for f in $(FV_TOP_V) $(FV_TOP_SPEF) $(FV_TILE_V) $(FV_TILE_SPEF) $(FV_TOP_SDC) \
-	  $(foreach c,$(FV_CORNERS),$(FV_HANDOFF)/surat_msm/surat_msm_$(FV_VIEW_CORNER_$(c)).lib \
+	  $(foreach c,$(FV_CORNERS),$(call fv_top_lib,$(c),early) $(call fv_top_lib,$(c),late) \
 	    $(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(c)).lib); do \
 	  test -s $$f || { echo "flat-views: $$f is missing or empty (make handoff)"; exit 1; }; done
 	cd $(FV_ROOT) && python3 flow/lib/flat_views.py sdc --handoff-sdc $(FV_TOP_SDC) --out $(FV_OUT)/compare.sdc
 	cd $(FV_ROOT) && python3 flow/lib/flat_views.py wrapper \
-	  --lib $(FV_HANDOFF)/surat_msm/surat_msm_slow.lib --module surat_msm_view --out $(FV_OUT)/wrapper.v
+	  --lib $(FV_HANDOFF)/surat_msm/surat_msm_slow_late.lib --module surat_msm_view --out $(FV_OUT)/wrapper.v
 	@for corner in $(FV_CORNERS); do \
 	  case $$corner in ss) list=$(FV_LIB_LIST_ss);; ff) list=$(FV_LIB_LIST_ff);; \
 	    *) echo "flat-views: no Liberty list for corner $$corner"; exit 1;; esac; \
@@ -79,7 +84,9 @@ $(addprefix flat-views-,$(FV_SESSIONS)): flat-views-%: flat-views-prepare
 	  FV_OUT=$(FV_OUT)/sessions/$*.tsv FV_WORK=$(FV_OUT)/sessions/work_$* FV_ROOT=$(FV_ROOT) \
 	  FV_THREADS=$(FV_THREADS) FLAT_TOP_V=$(FV_TOP_V) FLAT_TOP_SPEF=$(FV_TOP_SPEF) \
 	  FLAT_TILE_V=$(FV_TILE_V) FLAT_TILE_SPEF=$(FV_TILE_SPEF) \
-	  FV_VIEW_LIB=$(if $(filter top_view,$(call fv_kind,$*)),$(FV_HANDOFF)/surat_msm/surat_msm_$(FV_VIEW_CORNER_$(call fv_corner,$*)).lib,$(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(call fv_corner,$*)).lib) \
+	  $(if $(filter top_view,$(call fv_kind,$*)),FV_VIEW_LIB_MIN=$(call fv_top_lib,$(call fv_corner,$*),early) \
+	    FV_VIEW_LIB_MAX=$(call fv_top_lib,$(call fv_corner,$*),late) FV_VIEW_CELL=surat_msm,\
+	    FV_VIEW_LIB=$(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(call fv_corner,$*)).lib) \
 	  FV_WRAPPER=$(FV_OUT)/wrapper.v FV_WRAPPER_TOP=surat_msm_view \
 	  taskset -c $(FV_CPUS) $(FV_STA) -no_splash -exit $(FV_ROOT)/flow/lib/flat_views.tcl \
 	  > $(FV_OUT)/sessions/$*.log 2>&1 \
@@ -89,7 +96,7 @@ $(addprefix flat-views-,$(FV_SESSIONS)): flat-views-%: flat-views-prepare
 flat-views-compare: $(addprefix flat-views-,$(FV_SESSIONS))
 	cd $(FV_ROOT) && python3 flow/lib/flat_views.py compare --sessions $(FV_OUT)/sessions \
 	  --corners '$(FV_CORNERS)' --view-corner '$(foreach c,$(FV_CORNERS),$(c)=$(FV_VIEW_CORNER_$(c)))' \
-	  --top-lib '$(FV_HANDOFF)/surat_msm/surat_msm_{corner}.lib' \
+	  --top-lib '$(FV_HANDOFF)/surat_msm/surat_msm_{corner}_late.lib' \
 	  --tile-lib '$(FV_HANDOFF)/msm_tile/msm_tile_{corner}.lib' \
 	  --sdc $(FV_OUT)/compare.sdc --out $(FV_OUT) --excerpt $(FV_RUNS) --inputs $(FV_INPUTS) \
 	  --threshold $(FV_THRESHOLD)

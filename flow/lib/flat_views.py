@@ -16,6 +16,9 @@ between two sessions only by what the view models differently:
 
 * surat_msm view: each port's worst setup and hold slack in the wrapper of the view against the
   flat session's, port by port; the difference view minus flat is how much kinder the view is.
+  The top_view session must have read the top's early view with read_liberty -min and its late
+  view with -max, with the view's cell kept from cell delay derates (its records view_read and
+  view_derate), as the chip's owner reads them; otherwise ``compare`` fails.
   The clock: the view's clock tree path on clk against the flat latencies from the clk port.
 * msm_tile view: at each pin of each of the eight tiles, the worst slack of the paths through the
   pin with the view in the top (as the flow and sign-off time the top) against flat; the
@@ -186,7 +189,8 @@ def wrapper(lib_text: str, module: str) -> str:
 # Sessions
 # ---------------------------------------------------------------------------------------------
 
-FIELDS = {"port": 5, "tile_pin": 7, "tile_arr": 11, "tile_clk": 4, "clock": 4}
+FIELDS = {"port": 5, "tile_pin": 7, "tile_arr": 11, "tile_clk": 4, "clock": 4, "view_read": 3,
+          "view_derate": 4}
 
 
 def number(text: str, where: str) -> float | None:
@@ -205,6 +209,8 @@ class Session:
     tile_arr: dict[tuple[str, str], list[float | None]] = field(default_factory=dict)
     tile_clk: dict[str, tuple[float | None, float | None]] = field(default_factory=dict)
     clock: dict[str, tuple[float | None, float | None]] = field(default_factory=dict)
+    views: dict[str, str] = field(default_factory=dict)
+    view_derate: dict[str, tuple[float | None, float | None]] = field(default_factory=dict)
     header: list[str] = field(default_factory=list)
 
 
@@ -247,6 +253,12 @@ def read_session(path: Path) -> Session:
             session.tile_clk[words[1]] = (number(words[2], where), number(words[3], where))
         elif kind == "clock":
             session.clock[words[1]] = (number(words[2], where), number(words[3], where))
+        elif kind == "view_read":
+            if words[1] in session.views:
+                raise ViewsError(f"{where}: a second view read as '{words[1]}'")
+            session.views[words[1]] = words[2]
+        elif kind == "view_derate":
+            session.view_derate[words[1]] = (number(words[2], where), number(words[3], where))
     if not ended:
         raise ViewsError(f"{path}: truncated (no 'end' line)")
     return session
@@ -326,6 +338,21 @@ def sdc_clock(text: str) -> tuple[float, float, float]:
     if not (period and setup and hold):
         raise ViewsError("the SDC has no clk period or uncertainty")
     return float(period.group(1)), float(setup.group(1)), float(hold.group(1))
+
+
+def check_top_view_read(corner: str, view: Session) -> str:
+    """The top_view session read the top's views as the chip's owner reads them: an early view with
+    read_liberty -min, a late one with -max, the view's cell without cell delay derates. Returns
+    a line for the report."""
+    if set(view.views) != {"min", "max"} or view.views["min"] == view.views["max"]:
+        raise ViewsError(f"{corner}: the top_view session did not read an early view with "
+                         f"read_liberty -min and a late view with -max (read: "
+                         f"{', '.join(f'{k} {Path(v).name}' for k, v in sorted(view.views.items())) or 'none'})")
+    if len(view.view_derate) != 1 or list(view.view_derate.values())[0] != (1.0, 1.0):
+        raise ViewsError(f"{corner}: the top_view session did not keep the view's cell from cell "
+                         f"delay derates ({view.view_derate or 'no record'})")
+    return (f"  views read: {Path(view.views['min']).name} (-min), {Path(view.views['max']).name} "
+            f"(-max); cell {list(view.view_derate)[0]} without cell delay derates")
 
 
 def compare_top(corner: str, flat: Session, view: Session) -> list[Row]:
@@ -608,6 +635,7 @@ def compare(args) -> int:
             top_lib = parse_liberty(Path(args.top_lib.format(corner=view_corner)).read_text())[1]
             tile_lib = parse_liberty(Path(args.tile_lib.format(corner=view_corner)).read_text())[1]
 
+            read_line = check_top_view_read(corner, sessions["top_view"])
             top_rows = compare_top(corner, sessions["flat"], sessions["top_view"])
             tile_rows, frame = compare_tile(corner, sessions["flat"], sessions["tile_view"],
                                             tile_lib, clock)
@@ -624,6 +652,7 @@ def compare(args) -> int:
             block = [f"surat_msm view at {corner.upper()}: worst slack of each port group, wrapper "
                      "of the view against flat (ps); diff = the largest of view minus flat over the "
                      "group's ports (positive: the view is kinder)"]
+            block += [read_line]
             block += group_table(top_lines, with_req=False)
             block += clock_lines_top(corner, sessions["flat"], top_lib)
             block += ["", f"msm_tile view at {corner.upper()}, all eight tiles: inputs' requirement "

@@ -5,9 +5,11 @@
 #
 #   FV_KIND=flat       both levels' final netlists and parasitics, loaded as
 #                      flow/lib/flat_timing.tcl loads them (its procedures)
-#   FV_KIND=top_view   a one-instance wrapper of the top's view
-#                      (surat_msm_CORNER.lib): the block as its integrator
-#                      times it
+#   FV_KIND=top_view   a one-instance wrapper of the top's views
+#                      (surat_msm_CORNER_early.lib read with read_liberty -min,
+#                      surat_msm_CORNER_late.lib with -max, the view's cell
+#                      without the SDC's cell delay derates, which the views
+#                      already carry): the block as its integrator times it
 #   FV_KIND=tile_view  the top's final netlist and parasitics with the tile's
 #                      view (msm_tile_CORNER.lib) for its eight instances: the
 #                      top as the flow and sign-off time it
@@ -25,7 +27,8 @@
 # FV_LIBS (Liberty of the corner, the macros' too), FV_OUT (the figures, a
 # TSV), FV_ROOT (repository), FV_THREADS; flat: FLAT_TOP_V, FLAT_TOP_SPEF,
 # FLAT_TILE_V, FLAT_TILE_SPEF, FV_WORK (a folder for flat_timing's own files);
-# top_view: FV_VIEW_LIB, FV_WRAPPER (the wrapper netlist, its module
+# top_view: FV_VIEW_LIB_MIN, FV_VIEW_LIB_MAX (the early and the late view),
+# FV_VIEW_CELL (surat_msm), FV_WRAPPER (the wrapper netlist, its module
 # FV_WRAPPER_TOP); tile_view: FV_VIEW_LIB, FLAT_TOP_V, FLAT_TOP_SPEF.
 #
 # The TSV (times in ps) has one record a line, the first word its kind:
@@ -45,6 +48,10 @@
 #             arrival at the clk port: top = the top's registers and macro
 #             clock pins, all = every flip-flop of both levels, and TILE =
 #             the latest and earliest register of each tile, absolute)
+#   view_read ROLE FILE   a view the session read: ROLE min (read_liberty
+#             -min), max (-max) or plain
+#   view_derate CELL early late   (top_view) the cell delay derates set on
+#             the view's cell after the SDC (1.00 1.00: none)
 #   error     TEXT
 # A figure that has no path is written as 'none'.
 
@@ -208,11 +215,26 @@ proc fv::constrain { } {
 
 # A view session: the Liberty files of the corner (with flat timing's copies
 # of the clock gates), the view, a netlist, and for the top the parasitics.
+# A view is read plain (FV_VIEW_LIB), or as an early and a late view
+# (FV_VIEW_LIB_MIN with read_liberty -min, FV_VIEW_LIB_MAX with -max), as the
+# chip's owner reads the top's; then the view's cell (FV_VIEW_CELL) is kept
+# from the SDC's cell delay derates, whose effect inside the block the views
+# already carry.
 proc fv::load_view { netlist top_module spef } {
   sta::set_thread_count $::fv::threads
   suppress_msg 1212
-  foreach lib [concat $::env(FV_LIBS) [list $::env(FV_VIEW_LIB)]] {
+  foreach lib $::env(FV_LIBS) {
     read_liberty [flat::timer_view $lib [file join $::env(FLAT_OUT) liberty $::fv::corner]]
+  }
+  set pair [expr { [info exists ::env(FV_VIEW_LIB_MIN)] && $::env(FV_VIEW_LIB_MIN) ne "" }]
+  if { $pair } {
+    read_liberty -min $::env(FV_VIEW_LIB_MIN)
+    fv::record view_read min [file normalize $::env(FV_VIEW_LIB_MIN)]
+    read_liberty -max $::env(FV_VIEW_LIB_MAX)
+    fv::record view_read max [file normalize $::env(FV_VIEW_LIB_MAX)]
+  } else {
+    read_liberty $::env(FV_VIEW_LIB)
+    fv::record view_read plain [file normalize $::env(FV_VIEW_LIB)]
   }
   read_verilog $netlist
   if { ![link_design $top_module] } {
@@ -222,6 +244,15 @@ proc fv::load_view { netlist top_module spef } {
     read_spef $spef
   }
   fv::constrain
+  if { $pair } {
+    set cells [get_lib_cells */$::env(FV_VIEW_CELL)]
+    if { [llength $cells] != 2 } {
+      error "[llength $cells] Liberty cells $::env(FV_VIEW_CELL), expected 2 (early and late)"
+    }
+    set_timing_derate -early -cell_delay 1.0 $cells
+    set_timing_derate -late -cell_delay 1.0 $cells
+    fv::record view_derate $::env(FV_VIEW_CELL) 1.00 1.00
+  }
 }
 
 # The top's ports: worst slack from each input, to each output.
