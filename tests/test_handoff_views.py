@@ -8,7 +8,9 @@ from the other's; OpenSTA, reading the early one with read_liberty -min and the 
 clock-to-output and the setup time from the late view. Read without -min and -max (planted), it
 does not.
 
-tests/cases/handoff_views/block: a small block of ASAP7 cells, its view written as
+tests/cases/handoff_views/block: a small block of ASAP7 cells (an input into two registers, an
+input timed as a path delay that ignores the clock latency, a register to the output), its view
+written as
 flow/lib/abstract.tcl writes a level's (write_timing_model, then view_figures.tcl in the same
 OpenSTA session), the early and the late view written by handoff_views.py, and the level above
 timed three ways: flat, with the pair, and with write_timing_model's view alone (planted). The
@@ -109,22 +111,33 @@ def block(tmp_path_factory):
     slacks = {}
     for kind in ("flat", "pair", "single"):
         text = sta(CASES / "block" / "time.tcl", dict(env, HV_KIND=kind), out)
-        found = re.findall(r"^SLACK (\w+) ([-\d.]+) ([-\d.]+)$", text, re.M)
-        assert len(found) == 2, text
-        slacks[kind] = {(port, check): float(value) for port, setup, hold in found
+        found = re.findall(r"^SLACK (\w+) ([-\d.]+|none) ([-\d.]+|none)$", text, re.M)
+        assert len(found) == 3, text
+        slacks[kind] = {(port, check): None if value == "none" else float(value)
+                        for port, setup, hold in found
                         for check, value in (("setup", setup), ("hold", hold))}
     return out, slacks
 
 
 def differences(slacks: dict, kind: str) -> dict[tuple[str, str], float]:
-    """View minus flat slack at each port and check (positive: the view is kinder)."""
-    return {key: slacks[kind][key] - slacks["flat"][key] for key in slacks["flat"]}
+    """View minus flat slack at each port and check (positive: the view is kinder); a check
+    that has no path in one of the two is a difference of its own."""
+    found = {}
+    for key, flat in slacks["flat"].items():
+        view = slacks[kind][key]
+        if flat is None or view is None:
+            found[key] = 0.0 if flat is None and view is None else float("inf")
+        else:
+            found[key] = view - flat
+    return found
 
 
 def test_pair_matches_flat_timing(block):
     _, slacks = block
     found = differences(slacks, "pair")
     assert all(abs(v) <= TOLERANCE for v in found.values()), found
+    # rin: a path delay that ignores the clock latency; no hold path (false).
+    assert slacks["flat"][("rin", "setup")] is not None and slacks["flat"][("rin", "hold")] is None
 
 
 def test_single_view_is_seen_to_fail(block):

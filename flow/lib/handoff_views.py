@@ -323,7 +323,7 @@ def main(argv: list[str] | None = None) -> int:
     p.add_argument("--figures", type=Path, required=True, help="flow/lib/view_figures.tcl's file")
     p.add_argument("--early", type=Path, required=True)
     p.add_argument("--late", type=Path, required=True)
-    p.add_argument("--tolerance", type=float, default=0.5, help="plain figure against the view, ps")
+    p.add_argument("--tolerance", type=float, default=0.01, help="plain figure against the view, ps")
     p = sub.add_parser("check")
     p.add_argument("--early", type=Path, required=True)
     p.add_argument("--late", type=Path, required=True)

@@ -16,6 +16,8 @@
 #   setup  late data delay from the pin - early clock latency + setup time
 #   hold   late clock latency - early data delay from the pin + hold time
 #
+# (in the derated figure without the clock latency where the path end is a
+# path delay, as the SDC's path delays ignore the latency);
 # and per output pin and transition, for each clock edge that launches its
 # paths, the latest and the earliest arrival from the edge at the clock port.
 # The data are launched at one input pin at a time by a virtual clock at time
@@ -80,12 +82,19 @@ proc view_figures::measure { phase inputs outputs clocks } {
         set arrival [[$end path] arrival]
         set latency [$end target_clk_delay]
         set margin [$end margin]
+        # A path delay (set_max_delay, set_min_delay) of this SDC ignores the
+        # clock latency (-ignore_clock_latency), and so does the level above,
+        # which reads the same exception: in the derated figure the latency
+        # is left out. write_timing_model subtracts it, which made the view
+        # of the resets kinder than flat timing by the latency (the plain
+        # figure keeps its formula, to be checked against its value).
+        set ignored [expr { $phase eq "derated" && [$end is_path_delay] ? 0.0 : $latency }]
         if { [$end min_max] eq "max" } {
           set check setup
-          set value [expr { $arrival - $latency + $margin }]
+          set value [expr { $arrival - $ignored + $margin }]
         } else {
           set check hold
-          set value [expr { $latency - $arrival + $margin }]
+          set value [expr { $ignored - $arrival + $margin }]
         }
         set edge_rf [expr { [$edge transition] eq "^" ? "rise" : "fall" }]
         keep [list input $pin $rf $clock $edge_rf $check] $phase [ps $value]

@@ -3,7 +3,7 @@
 create_clock -name clk -period 500 [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
-set_input_delay -clock clk 200 [get_ports d]
+set_input_delay -clock clk 200 [get_ports {d r}]
 set_output_delay -clock clk 200 [get_ports q]
 set_load 4 [get_ports q]
 set_timing_derate -early -cell_delay 0.95
@@ -11,3 +11,5 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 set_propagated_clock [all_clocks]
+set_max_delay 300 -ignore_clock_latency -from [get_ports r]
+set_false_path -hold -from [get_ports r]

@@ -1,7 +1,7 @@
 # The level above the small block, timed one way (HV_KIND): flat (the block's netlist),
 # pair (the early view with -min, the late view with -max, the block's cell without cell
 # delay derates) or single (write_timing_model's view alone, as before). Prints one line
-# per port: 'SLACK port setup hold' (ps). Settings from the environment: HV_KIND, HV_LIBS,
+# per port: 'SLACK port setup hold' (ps; 'none' where a port has no path of the check). Settings from the environment: HV_KIND, HV_LIBS,
 # HV_CASE, HV_OUT.
 set kind $::env(HV_KIND)
 foreach lib $::env(HV_LIBS) {
@@ -30,8 +30,11 @@ if { $kind eq "pair" } {
   set_timing_derate -early -cell_delay 1.0 $cells
   set_timing_derate -late -cell_delay 1.0 $cells
 }
-foreach port { din dout } {
-  set setup [expr { [get_property [get_ports $port] slack_max] }]
-  set hold [expr { [get_property [get_ports $port] slack_min] }]
-  puts [format "SLACK %s %.3f %.3f" $port $setup $hold]
+foreach port { din rin dout } {
+  set figures {}
+  foreach property { slack_max slack_min } {
+    set value [get_property [get_ports $port] $property]
+    lappend figures [expr { abs($value) > 1e6 ? "none" : [format %.3f $value] }]
+  }
+  puts "SLACK $port [join $figures { }]"
 }
