@@ -16,7 +16,10 @@ write_timing_model's view and those figures:
 Both carry the same setup and hold requirements with the derates (setup: late data, early clock;
 hold: early data, late clock) and write_timing_model's clock tree paths and output transitions.
 A clock-to-output table keeps its load dependence and is moved by the difference between the
-figure and write_timing_model's own value at the pin's load (the table at the pin's capacitance).
+figure and write_timing_model's own value there: with the SDC's load at the output (a 'load' figure),
+at the pin's capacitance plus that load, from the arrivals measured with the SDC's loads (the
+table's load dependence is the driver's at the lumped load, which leaves the routed wire's
+resistance out); without, at the pin's capacitance, from the arrivals without port loads.
 
 It stops (exit 1) when an arc of the view has no figure, when a plain figure differs from the
 view's value by more than the tolerance (then the two measured different things), when a figure
@@ -49,8 +52,9 @@ class ViewError(Exception):
 # Figures
 # ---------------------------------------------------------------------------------------------
 
-def read_figures(text: str, source: str = "figures") -> dict[tuple, tuple[float, float]]:
-    """{(kind, pin, rf, clock, edge, check): (derated, plain)} from flow/lib/view_figures.tcl."""
+def read_figures(text: str, source: str = "figures") -> dict[tuple, tuple[float, float | None]]:
+    """{(kind, pin, rf, clock, edge, check): (derated, plain)} from flow/lib/view_figures.tcl, and
+    {("load", pin): (load, None)} for the SDC's load at each output (fF)."""
     figures = {}
     ended = False
     for number, line in enumerate(text.split("\n"), 1):
@@ -62,10 +66,17 @@ def read_figures(text: str, source: str = "figures") -> dict[tuple, tuple[float,
             ended = True
             continue
         words = line.split("\t")
+        if words[0] == "load" and len(words) == 3:
+            try:
+                figures[("load", words[1])] = (float(words[2]), None)
+            except ValueError as error:
+                raise ViewError(f"{source}:{number}: a load is not a number: {words[2]}") from error
+            continue
         if len(words) != 8 or words[0] not in ("input", "output"):
             raise ViewError(f"{source}:{number}: cannot read '{line[:80]}'")
         try:
-            derated, plain = float(words[6]), float(words[7])
+            derated = float(words[6])
+            plain = None if words[7] == "none" and words[5].endswith("_sdc_load") else float(words[7])
         except ValueError as error:
             raise ViewError(f"{source}:{number}: a figure is not a number: {words[6:]}") from error
         figures[tuple(words[:6])] = (derated, plain)
@@ -234,10 +245,27 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
                                 f"the view's {own:.2f} at {arc.capacitance} fF")
             if early > late + tolerance:
                 problems.append(f"{where}: earliest {early:.2f} after the latest {late:.2f}")
-            for role, target in (("early", early), ("late", late)):
-                shifts[role].append(target - own)
+            # With the SDC's load at the pin, the table is set there: at the pin's own
+            # capacitance plus that load, the net's load at the level above.
+            anchor, at = {"early": early, "late": late}, arc.capacitance
+            sdc_keys = {role: keys[role][:5] + (f"{role}_sdc_load",) for role in ROLES}
+            if ("load", arc.pin) in figures:
+                missing = [k for k in sdc_keys.values() if k not in figures]
+                if missing:
+                    problems.append(f"{where}: no figure {missing[0][5]}")
+                    continue
+                used.update(sdc_keys.values())
+                used.add(("load", arc.pin))
+                at = arc.capacitance + figures[("load", arc.pin)][0]
+                anchor = {role: figures[sdc_keys[role]][0] for role in ROLES}
+                if anchor["early"] > anchor["late"] + tolerance:
+                    problems.append(f"{where}: earliest {anchor['early']:.2f} after the latest "
+                                    f"{anchor['late']:.2f} at the SDC's load")
+            here = lookup(arc.index, arc.values, at)
+            for role in ROLES:
+                shifts[role].append(anchor[role] - here)
                 out[role][arc.line] = values_line(lines[arc.line],
-                                                  [v + target - own for v in arc.values])
+                                                  [v + anchor[role] - here for v in arc.values])
     extra = sorted(k for k in figures if k not in used)
     if extra:
         problems.append(f"{len(extra)} figure(s) for arcs the view does not have, first "

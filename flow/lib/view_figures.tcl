@@ -24,9 +24,12 @@
 # 0, which no exception of the SDC names, as write_timing_model's own default
 # arrival is named by none.
 #
-# The file (times in ps, tab-separated):
+# The file (times in ps, loads in fF, tab-separated):
+#   load    PIN the SDC's load at an output (pin and wire)
 #   input   PIN RF CLOCK EDGE setup|hold derated plain
-#   output  PIN RF CLOCK EDGE late|early derated plain
+#   output  PIN RF CLOCK EDGE late|early derated plain   (no port loads)
+#   output  PIN RF CLOCK EDGE late_sdc_load|early_sdc_load derated none
+#                                                        (the SDC's loads)
 #   end
 
 namespace eval view_figures {
@@ -101,6 +104,12 @@ proc view_figures::measure { phase inputs outputs clocks } {
       }
     }
   }
+  measure_outputs $phase "" $outputs $clocks
+}
+
+# Latest and earliest arrival at each output from each clock edge; SUFFIX
+# names the load ("" without port loads, _sdc_load with the SDC's).
+proc view_figures::measure_outputs { phase suffix outputs clocks } {
   foreach port $outputs {
     set pin [get_full_name $port]
     foreach clock $clocks {
@@ -113,7 +122,7 @@ proc view_figures::measure { phase inputs outputs clocks } {
           foreach end $ends {
             set arrival [ps [expr { [$end data_arrival_time] - $edge_time }]]
             set check [expr { [$end min_max] eq "max" ? "late" : "early" }]
-            keep [list output $pin $rf [get_name $clock] $edge $check] $phase $arrival
+            keep [list output $pin $rf [get_name $clock] $edge $check$suffix] $phase $arrival
           }
         }
       }
@@ -137,7 +146,18 @@ proc view_figures::run { } {
     unset_output_delay -clock $clock $outputs
     unset_output_delay -clock $clock -clock_fall $outputs
   }
-  set_load 0 $outputs
+  # First, with the SDC's loads and derates: the arrivals at the outputs at
+  # the load that the level above budgets, where flow/lib/handoff_views.py
+  # sets the clock-to-output tables (write_timing_model's tables take the
+  # driver's delay at the lumped load, the routed wire's resistance aside).
+  variable loads
+  foreach port $outputs {
+    set loads([get_full_name $port]) [expr { ([sta::port_ext_pin_cap $port max] \
+      + [sta::port_ext_wire_cap $port max]) * 1e15 }]
+  }
+  measure_outputs derated _sdc_load $outputs $clocks
+  set_load -pin_load 0 $outputs
+  set_load -wire_load 0 $outputs
   set period [tcl::mathfunc::min {*}[lmap c $clocks { get_property $c period }]]
   create_clock -name $launch -period $period
   # The launch clock shares no period with apb_pclk; the margins do not depend
@@ -157,6 +177,10 @@ proc view_figures::run { } {
  ($::env(DESIGN_NAME), corner $::env(CORNERS)): per-pin margins and clock-to-output\
  arrivals (ps) with the SDC's derates (derated) and without (plain)."
   set count 0
+  variable loads
+  foreach pin [lsort [array names loads]] {
+    puts $fh [join [list load $pin [format %.5f $loads($pin)]] "\t"]
+  }
   foreach key [lsort [dict keys $figures]] {
     set entry [dict get $figures $key]
     set values {}
