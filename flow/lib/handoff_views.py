@@ -266,7 +266,9 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
                 shifts[role].append(anchor[role] - here)
                 out[role][arc.line] = values_line(lines[arc.line],
                                                   [v + anchor[role] - here for v in arc.values])
-    extra = sorted(k for k in figures if k not in used)
+    # An output without clock-to-output arcs (one that no register reaches) has a load and
+    # no other figure.
+    extra = sorted(k for k in figures if k not in used and k[0] != "load")
     if extra:
         problems.append(f"{len(extra)} figure(s) for arcs the view does not have, first "
                         f"{' '.join(extra[0])}")
