@@ -209,24 +209,95 @@ Limits
 Views against flat timing
 =========================
 
-The chip's owner times the chip with the top's Liberty view (``surat_msm_CORNER.lib``), and the
-flow and sign-off time the top with the tile's (``msm_tile_CORNER.lib``). ``make flat-views``
+The chip's owner times the chip with the top's Liberty views (``surat_msm_CORNER_early.lib`` and
+``surat_msm_CORNER_late.lib``, read with ``read_liberty -min`` and ``-max``), and the flow and
+sign-off time the top with the tile's (``msm_tile_CORNER.lib``). ``make flat-views``
 (``flow/lib/flat_views.mk``) measures how far each view's setup and hold requirements are from
 flat timing of the routed design, at SS and FF, and judges them: a view kinder than flat timing by
 more than 5 ps at a pin, or a pin that flat timing constrains and the view does not, is a defect.
 It reads the hand-off's views, netlists and parasitics (Surat-MSM hand-off views; ``make
 handoff`` first).
 
-The figures of the subsections below come from the build of commit 64785c7 (results of 3175c3f),
-before the view script left out the SDC's driving cells (commit d20a579). ``runs/flat/views.txt``
-holds the run of 2026-12-23 (14:53 UTC) on the hand-off of release 1.0 (commit cda9bec, on the
-final databases of the clean-checkout ``make signoff`` of 89a2cc2, run record 024): the tile's
-view is kinder by at most 52.7 ps for setup (``u_tile6/op_off[20]``) and 39.1 ps for hold
-(``u_tile1/psum_data[42]``) at SS (32.1 and 21.6 ps at FF), the top's by 87.2 ps for setup at
-``rst_n`` and 260.8 ps for hold at ``res_data[4]`` at SS (60.5 and 187.6 ps at FF); the missing
-derates and the single clock-to-output remain, so both views are still defects by the 5 ps rule,
-and ``make flat-views`` exits with 1 on them. The run took about 3 minutes (flat sessions 73 s and
-64 s).
+The figures of the subsections Results and Causes come from the build of commit 64785c7 (results
+of 3175c3f), before the view script left out the SDC's driving cells (commit d20a579), with
+``write_timing_model``'s one view per corner for both levels. The subsection The top's early and
+late views gives the runs on the hand-off of release 1.0 before and after the top's views became
+a pair with the SDC's derates; ``runs/flat/views.txt`` holds the later one.
+
+The top's early and late views
+------------------------------
+
+Two runs of ``make flat-views`` on the hand-off of release 1.0 (the final databases of the
+clean-checkout ``make signoff`` of 89a2cc2, run record 024), the same netlists, parasitics and
+tile views:
+
+* before: commit cda9bec, 2026-12-23 14:53 UTC, the top's view as ``write_timing_model`` writes it
+  (one file per corner, no derates, the latest clock-to-output standing for the earliest);
+* after: commit 85aabd7, 2026-12-23 16:19 UTC (``runs/flat/views.txt``), the top's early and late
+  views (Surat-MSM hand-off views, section Liberty views), read with ``-min`` and ``-max`` and the
+  view's cell kept from cell delay derates. The run took about 3.5 minutes (flat sessions 80 s and
+  82 s).
+
+How much kinder the top's view is than flat timing, the largest over each port group's ports (ps;
+negative: the view is the more pessimistic; ``-``: no path in either):
+
+====================  ================  ================  ================  ================
+port group            SS setup          SS hold           FF setup          FF hold
+                      before / after    before / after    before / after    before / after
+====================  ================  ================  ================  ================
+part_* in             33.0 / 2.3        36.9 / 3.3        20.2 / -0.9       24.5 / 2.1
+part_* out            -13.2 / -0.3      53.9 / 1.4        -8.7 / -2.0       29.6 / 2.2
+grid_* in             39.1 / 8.7        41.2 / 10.2       20.9 / 1.7        25.8 / 5.8
+grid_* out            -3.2 / -0.3       93.9 / 1.4        -3.3 / -2.0       80.8 / 2.2
+res_* in              41.5 / -1.1       34.8 / 2.7        25.4 / -1.8       22.8 / 1.4
+res_* out             -2.3 / -0.3       260.8 / 1.4       -3.0 / -2.0       187.6 / 2.2
+apb_* in              20.2 / -1.6       17.5 / 7.0        12.4 / -0.0       9.5 / 2.4
+apb_* out             -10.5 / 3.2       25.0 / -0.9       -8.0 / -1.7       17.4 / 2.2
+scan_* in             60.9 / 44.8       33.6 / 18.9       41.0 / 29.2       22.4 / 12.3
+scan_* out            -10.1 / 3.3       47.7 / 33.7       3.4 / 4.9         29.8 / 20.3
+rst_n, apb_presetn    87.2 / -2.1       - / -             60.5 / -3.0       - / -
+====================  ================  ================  ================  ================
+
+Largest: before 87.2 ps for setup (``rst_n``) and 260.8 ps for hold (``res_data[4]``) at SS, 60.5
+and 187.6 ps at FF; after 44.8 ps (``scan_in[9]``) and 33.7 ps (``scan_out[8]``) at SS, 29.2 ps
+(``scan_in[9]``) and 20.3 ps (``scan_out[0]``) at FF. Ports kinder by more than 5 ps after: 39
+for setup and 75 for hold at SS, 16 and 31 at FF (every one of them ``scan_*``, ``grid_*`` or
+``apb_*`` inputs or ``scan_*`` outputs). The tile's view is the same in both runs (kinder by up
+to 52.7 ps for setup and 39.1 ps for hold at SS, 32.1 and 21.6 ps at FF), as it must be: the top
+was built and signed off with it.
+
+What each change gave, from the runs between (commits f8a25e8 and 4fcc59d, not committed as
+excerpts): the derates and the earliest clock-to-output alone brought the outputs' hold from
+260.8 ps to 11 to 16 ps at SS and the inputs' setup and hold of the top's own registers within
+10.2 ps; the resets stayed 73.7 to 77.2 ps kinder until their setup figures left out the clock
+latency, as their ``set_max_delay -ignore_clock_latency`` does (then -2.1 ps); the outputs' arrivals stayed
+late in the view, hold up to 15.8 ps kinder (``grid_dr_valid``) and setup up to 12.6 ps more
+pessimistic (``part_ready``), until the clock-to-output tables were set at the SDC's load (then
+within 3.3 ps). The cause: ``write_timing_model``'s table takes the output driver's delay at the
+lumped load (``res_data[35]`` at SS: the view's arrival 942.5 ps after the clock
+port, flat timing's 928.9 ps), where the routed net puts the wire's resistance between the driver
+and the port's 5 fF.
+
+What still differs, and why:
+
+* The scan ports (up to 44.8 ps for setup at ``scan_in[9]``, 33.7 ps for hold at
+  ``scan_out[8]``, SS). Their paths run through the tiles: ``scan_in[9]`` ends at
+  ``u_tile4/opr_off_yz[30]``, ``scan_out[0]`` starts at ``u_tile0/u_basis.t_cur[3]``. The top's
+  views are measured on the top with the tile's views, as the top's flow and sign-off time it,
+  and those keep ``write_timing_model``'s properties: no derates and one clock-to-output (the
+  tile's own rows of the excerpt: ``scan_in`` 45.1 ps for setup, ``scan_out`` 32.3 ps for hold at
+  SS). Measuring the top's figures with an early and a late tile view would remove this part; it
+  is not done.
+* The inputs' slews (``grid_*`` up to 10.2 ps for hold and 8.7 ps for setup, ``apb_*`` 7.0 ps for
+  hold, SS). The views are measured with a 20 ps transition at every input
+  (``flow/lib/abstract.tcl``); at the level above the hand-off SDC's ``BUFx2`` drives the port's
+  load, 11.9 fF at ``grid_ld_data[28]``, with a 78.7 ps edge at SS. A slower edge lengthens the
+  first stage behind the pin and moves the registers' setup and hold times; the views' scalar
+  checks cannot follow the slew.
+* The clock-to-output tables are exact at the SDC's 5 fF only; the output transitions and the
+  clock tree paths are ``write_timing_model``'s, without derates (the clock tree paths inform the
+  chip's tree builder, the timer does not use them: at SS the late view's 401.5 to 488.5 ps
+  against flat timing's 387.0 to 520.3 ps at the top's registers and memory clock pins).
 
 Method
 ------
@@ -243,7 +314,11 @@ gating checks, the clock gates' mended Liberty).
     both levels' netlists and parasitics, loaded by flat timing's own procedure (``flat::load``
     of ``flow/lib/flat_timing.tcl``);
 ``top_view``
-    a netlist with one instance of the top's view (``flow/lib/flat_views.py wrapper``);
+    a netlist with one instance of the top's view (``flow/lib/flat_views.py wrapper``); the
+    top's early view read with ``read_liberty -min``, its late view with ``-max``, and the view's
+    cell kept from the SDC's cell delay derates, which the views carry, as the chip's owner reads
+    them. The session records what it read, and ``compare`` fails when it did not read the pair
+    so;
 ``tile_view``
     the top's netlist and parasitics with the tile's view for the eight tiles, as the flow and
     sign-off time the top.
@@ -270,8 +345,9 @@ missing, truncated, holds an error or a line it cannot read, or a figure is miss
 ``tests/test_flat_views.py`` (``make test-flat-views``) runs it on planted sessions
 (``tests/cases/flat_views/``): a good set passes; a tile view kinder by 10.1 ps, a top view kinder
 by 11.0 ps and an arc missing from a view are defects; a truncated or unreadable session, an
-error record, a session whose arrivals contradict the Liberty, a missing session and a view
-without a clock tree path fail.
+error record, a session whose arrivals contradict the Liberty, a missing session, a view
+without a clock tree path, a ``top_view`` session that read one view for both checks and one
+that left the view's cell with the SDC's cell derates fail.
 
 Each flat session took about 70 s, each view session 4 to 12 s; ``make flat-views`` took
 2 minutes 51 seconds.
@@ -441,8 +517,11 @@ of the flow):
   transition on every input).
 * Setup arcs at the slowest input slew that the level above keeps, hold arcs at a fast one: two
   ``write_timing_model`` runs in the session, the setup groups of the first merged into the second.
-* The derates and the earliest clock-to-output cannot come through ``write_timing_model``: the
-  level above needs a margin for them (for the tiles, in the order of 20 ps of setup and hold at
-  SS), or times those paths flat, as this document does.
+* The derates and the earliest clock-to-output do not come through ``write_timing_model``; a
+  step after it in the same session can measure them per pin and rewrite the view's values as an
+  early and a late view, as the top's hand-off now does (subsection The top's early and late
+  views). The tile's views, which the top was built and signed off with, keep them out: the
+  level above needs a margin for them (in the order of 20 ps of setup and hold at SS), or times
+  those paths flat, as this document does.
 * The slow clock edges at ``u_tile0`` and ``u_tile3`` are the top's clock tree's: the nets that
   feed those two clock pins.

@@ -34,9 +34,9 @@ Make variables, with their defaults: ``HANDOFF_FLOW_BUILD`` (``build/flow``), ``
 ``HANDOFF_THREADS`` (4) for the sessions, ``HANDOFF_PYTHON`` (``$PYTHON_EXE``, a Python with
 KLayout's module, for the GDS).
 
-The steps, in order: the tile's three Liberty views; each level's SDC of each mode; the top's three
-Liberty views; each level's LEF and netlist with supply connections; each level's GDS; the copy
-into ``build/handoff/LEVEL/``; the checks, which write ``build/handoff/MANIFEST.txt`` (generated:
+The steps, in order: the tile's three Liberty views; each level's SDC of each mode; the top's
+early and late Liberty views of each corner; each level's LEF and netlist with supply connections;
+each level's GDS; the copy into ``build/handoff/LEVEL/``; the checks, which write ``build/handoff/MANIFEST.txt`` (generated:
 the inputs, every file with its size, checksum and maker, every check with PASS or FAIL). The
 target fails when a check fails or cannot run.
 
@@ -78,10 +78,15 @@ Files of each level
    * - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
      - the constraints of each mode, in sign-off's state of the routed block (below)
      - ``flow/lib/handoff_sdc.tcl`` and ``flow/lib/handoff_sdc.py``
-   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - the Liberty timing views of mode func at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-       (0.77 V, 0 C)
+   * - ``msm_tile_slow.lib``, ``msm_tile_typ.lib``, ``msm_tile_fast.lib``
+     - the tile's Liberty timing views of mode func at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+       FF (0.77 V, 0 C), those that the top was built with
      - ``flow/lib/abstract.tcl``, one corner a session
+   * - ``surat_msm_CORNER_early.lib``, ``surat_msm_CORNER_late.lib`` (CORNER slow, typ, fast)
+     - the top's Liberty timing views of mode func, an early and a late view per corner, with
+       the SDC's derates (below)
+     - ``flow/lib/abstract.tcl`` with ``flow/lib/view_figures.tcl`` in the same session, one
+       corner a session, and ``flow/lib/handoff_views.py``
 
 GDS
 ---
@@ -189,11 +194,83 @@ Clock tree paths of ``clk`` (rise): tile 186.3 to 248.0 ps at SS, 140.4 to 178.0
 139.0 at FF; top 181.6 to 519.8 ps at SS, 149.6 to 409.5 at TT, 133.0 to 358.6 at FF. The top's
 earliest figure is a tile's clock pin, its latest a register.
 
-Two properties of OpenSTA's ``write_timing_model`` matter to whoever times with these views: it
+Two properties of OpenSTA's ``write_timing_model`` matter to whoever times with its views: it
 sets the SDC's derates aside while it writes the model, so that the 5% of on-chip variation, and
 the 10% on the memories' typical-only views, are not in the arcs; and it writes one clock-to-output
-delay, the latest, which then also stands for the earliest. Both make the views kinder than the
-routed design; the section below gives the sizes.
+delay, the latest, which then also stands for the earliest. Both make its views kinder than the
+routed design. The tile's views keep them (the top was built and signed off with them); the top's
+views are written again without them.
+
+The top's early and late views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top hands off two Liberty files per corner, for the chip to read as a pair:
+
+.. code-block:: tcl
+
+   read_liberty -min surat_msm_slow_early.lib
+   read_liberty -max surat_msm_slow_late.lib
+   # the views carry the block's on-chip variation: no cell delay derates on the block
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells {surat_msm_early/surat_msm surat_msm_late/surat_msm}]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells {surat_msm_early/surat_msm surat_msm_late/surat_msm}]
+
+(with ``-corner`` where the chip's session has several). OpenSTA then times hold checks, and the
+earliest arrival at the block's outputs, with the early view (library ``surat_msm_early``), and
+setup checks and the latest arrival with the late view (``surat_msm_late``); a small case with
+distinct values in the two files shows it (``tests/cases/handoff_views/minmax``,
+``make test-handoff-views``). Read without ``-min`` and ``-max``, one of the two files serves both
+and the pair is lost.
+
+What the views carry, in ps, at the corner of the file:
+
+* setup (``setup_rising``) and hold (``hold_rising``) requirements of each input against the
+  clock that captures its paths, the same in both files: setup = latest data delay from the pin
+  less the earliest clock latency at the capturing register, plus its setup time; hold = latest
+  clock latency less the earliest data delay, plus the hold time; both with the SDC's derates
+  (5% on cells and wires, 10% on the memories), the largest over the pin's paths. Where the SDC
+  times the path as a path delay that ignores the clock latency (the resets ``rst_n`` and
+  ``apb_presetn``: ``set_max_delay -ignore_clock_latency``), the latency is left out, as the
+  chip's session does with the same exception;
+* clock-to-output (``rising_edge``) of each output: in the early view the earliest arrival from
+  the clock edge at the clock port, in the late view the latest, both with the derates, as a table
+  over the load at the pin. The table equals the arrival measured with the hand-off SDC's load
+  (5 fF at every output) at the net load that the chip's timer sees with that load (the pin's
+  capacitance plus 5 fF); away from that load its slope is ``write_timing_model``'s (the
+  driver's delay at the lumped load, without derates);
+* the clock tree paths of ``clk`` and ``apb_pclk`` and the output transitions, as
+  ``write_timing_model`` wrote them (without derates).
+
+How they are made: in each corner's session of ``flow/lib/abstract.tcl``, after
+``write_timing_model``, ``flow/lib/view_figures.tcl`` measures every arc twice: with the SDC's
+derates, and without them, the way ``write_timing_model`` measures (output delays and port loads
+set aside, the data launched at one input pin at a time by a clock that no exception names,
+margin = data delay, less the capturing clock's latency, plus the check's own time); and the
+outputs' arrivals once more with the SDC's loads and derates. ``flow/lib/handoff_views.py`` then
+writes the two files from ``write_timing_model``'s view: it requires every figure without derates
+to equal the view's value within 0.01 ps (on the release 1.0 build the largest difference was
+0.0002 ps), a figure for every arc and an arc for every figure, derated margins no smaller than
+plain ones, and no earliest clock-to-output after the latest; it replaces each setup and hold
+value, and moves each clock-to-output table to the figure at the SDC's load. A small block of
+ASAP7 cells timed flat and with its pair at the level above (``tests/cases/handoff_views/block``)
+gives the same slacks at every port; with ``write_timing_model``'s view alone it was up to 57.8 ps
+kinder (at the input timed as a path delay).
+
+On the release 1.0 build (``make handoff`` at commit 85aabd7, 475 s; each top view session took
+26 to 27 s longer for the figures; every check passed) the views move the top's values, against
+``write_timing_model``'s, at SS: setup +8.5 to +42.6 ps, and at the resets +85.7 to +89.2 ps
+against ``apb_pclk`` and +425.3 ps for ``rst_n`` against ``clk`` (the latency left out); hold
++8.8 to +34.9 ps; the latest clock-to-output -3.3 to +41.2 ps, the earliest -32.7 to -328.5 ps
+(the earliest arrival at ``res_data`` lies up to 360.6 ps before the latest). At FF: setup +5.9 to
++27.1 ps (resets +62.8 to +286.0), hold +5.7 to +22.4 ps, the latest clock-to-output +0.1 to
++27.4 ps, the earliest -19.7 to -230.6 ps; TT lies between. Against flat timing, see the section
+below.
+
+Reading a view of the pair alone loses what the other carries: the late view alone gives hold at
+the outputs the latest clock-to-output (kinder by up to 360.6 ps at SS), the early view alone
+gives setup the earliest. The resets' setup arcs hold without the clock latency: a chip that
+times ``rst_n`` or ``apb_presetn`` against the clock, without the hand-off SDC's
+``set_max_delay -ignore_clock_latency`` on them, finds them pessimistic by that latency (about
+425 ps at SS for ``rst_n``).
 
 Checks
 ======
@@ -212,7 +289,10 @@ Checks
 * SDC: its generator named; the constraint state equal to the project's (above);
 * Liberty: read into a fresh OpenROAD session (``flow/lib/handoff_read.tcl``, one session a
   file), with setup, hold, clock-to-output and clock tree arcs, its ports those of the netlist;
-  the corner's conditions listed;
+  the corner's conditions listed; for the top, each of the six files so, its header naming
+  ``flow/lib/handoff_views.py``, and each corner's two files a pair (the same setup and hold
+  values and pins, libraries of distinct names, no earliest clock-to-output after the latest)
+  that reads into one fresh session with ``read_liberty -min`` and ``-max``;
 * LEF: read into a fresh OpenROAD session after the kit's technology LEF; its size the die's, its
   signal pins the netlist's ports, supply pins ``VDD`` and ``VSS``; read back by
   ``handoff_lef.py``: at the top the keep-out obstructed on each of M1 to M7, no obstruction on M8
@@ -226,8 +306,14 @@ more than 10 minutes. Before the checks, ``handoff_check.py`` runs them on plant
 obstruction on M8, a keep-out not obstructed, no supply pin on M8, an unknown LEF statement, a
 signal wire on a free layer, an SDC with an unknown condition or an environment variable left,
 differing constraint states, a chain flop missing or not a scan flop, a submodule without supply
-ports, a truncated Liberty file, a Liberty file without the level's cell, a truncated LEF) and
-stops if any of them passes.
+ports, a truncated Liberty file, a Liberty file without the level's cell, a truncated LEF, and the
+planted view pairs of ``tests/cases/handoff_views/planted``: a late view named as the early one,
+setup values that differ between the two, a late clock-to-output before the early one, an early
+view read as its own late view) and stops if any of them passes; a good planted pair must pass.
+``make test-handoff-views`` (``tests/test_handoff_views.py``, part of ``make ci``) runs the pair
+checks and ``handoff_views.py`` on the planted inputs (a figure missing, one too many, one without
+derates that differs from the view, a truncated file, an earliest clock-to-output after the
+latest), each of which must fail.
 
 Views against flat timing
 =========================
@@ -235,33 +321,33 @@ Views against flat timing
 ``make flat-views`` (``flow/lib/flat_views.mk``) compares the hand-off's Liberty views at SS and
 FF with flat timing of the hand-off's netlists and parasitics (both levels, loaded as
 ``flow/lib/flat_timing.tcl`` loads them), all under one SDC: the top's hand-off SDC of mode func
-with the reference pins left out. The method and the tables are in Flat timing across the
-hierarchy, section Views against flat timing; the figures below: ``make flat-views`` on the hand-off
-of the final databases of the rebuild at commit 64785c7 (tile of 17:23 UTC, top of 21:00 UTC on
-2026-12-22). The run on the hand-off of release 1.0 (commit cda9bec, 2026-12-23 14:53 UTC) is the
-excerpt in ``runs/flat/views.txt``: tile view up to 52.7 ps kinder for setup and 39.1 ps for hold,
-top view up to 87.2 ps and 260.8 ps, at SS; the same causes.
+with the reference pins left out. Its ``top_view`` session reads the top's views as the chip's
+owner reads them (the early view with ``-min``, the late view with ``-max``, the block's cell
+without cell delay derates), and the comparison fails when it did not. The method and the tables
+are in Flat timing across the hierarchy, section Views against flat timing.
 
-Both views are kinder than flat timing by more than 5 ps at many pins, so both are defective by
-the project's rule:
+``make flat-views`` at commit 85aabd7 on the hand-off of release 1.0 (2026-12-23 16:19 UTC; the
+excerpt in ``runs/flat/views.txt``), against the run on the same build with
+``write_timing_model``'s one view per corner (commit cda9bec, 14:53 UTC), the largest amounts by
+which the top's view is kinder than flat timing (ps; negative: the view is the more pessimistic):
 
-* ``surat_msm`` view: up to 81.8 ps for setup (``apb_presetn``, SS; 62.1 at FF) and 283.1 ps for
-  hold (``res_data[39]``, SS; 203.3 at FF); at the inputs 17 to 54 ps for setup and 24 to 97 ps
-  for hold at SS, the largest of each port group.
-* ``msm_tile`` view, at the eight tiles' pins in the top: up to 50.2 ps for setup
-  (``u_tile1/cfg_parity[1]``, SS; 45.2 at ``u_tile3/stall``, FF) and 45.3 ps for hold
-  (``u_tile3/rd_data[13]``, SS; 24.9 at FF).
+======  ======  ==========================  ===========================
+corner  check   before                      after
+======  ======  ==========================  ===========================
+SS      setup   87.2 at ``rst_n``           44.8 at ``scan_in[9]``
+SS      hold    260.8 at ``res_data[4]``    33.7 at ``scan_out[8]``
+FF      setup   60.5 at ``rst_n``           29.2 at ``scan_in[9]``
+FF      hold    187.6 at ``res_data[4]``    20.3 at ``scan_out[0]``
+======  ======  ==========================  ===========================
 
-The causes, each measured: the SDC's driving cell on data inputs counted into the view's arcs
-while the level above adds its own driver (at the top the SDC's buffer drives up to 24 fF at a
-port, 64 ps at SS; 4 to 26 ps at the tile's inputs); the derates that ``write_timing_model`` sets
-aside (12 to 21 ps for setup and 13 to 17 ps for hold at the tile's inputs at SS); the latest
-clock-to-output standing for the earliest (11 to 21 ps at the tile's outputs, up to 283 ps at the
-top's); and, in the top, the slews at the tile pins (100 to 330 ps at data inputs,
-105 ps and 199 ps at the clock pins of ``u_tile0`` and ``u_tile3`` at SS), which the views' scalar
-arcs, written at a buffer's slew and an ideal clock edge, do not follow. The first is a matter of
-the view's script; the section in Flat timing across the hierarchy gives the change proposed for
-``flow/lib/abstract.tcl`` and what it was measured to remove.
+Outside the scan ports the top's view is now within 10.2 ps of flat timing (``grid_dr_ready``,
+hold, SS), and within 3.3 ps at every output and at the ``part_*``, ``res_*`` and reset inputs.
+The rest is not in the top's own timing: the scan chains run through the tiles, and the top's
+views are measured on the top with the tile's views, which keep ``write_timing_model``'s
+properties (no derates, one clock-to-output) because the top was built and signed off with them.
+By the 5 ps rule the top's view is still a defect at 39 ports for setup and 75 for hold at SS
+(16 and 31 at FF). The tile's view is unchanged: kinder by up to 52.7 ps for setup and 39.1 ps
+for hold at SS.
 
 Limits
 ======
@@ -269,6 +355,11 @@ Limits
 * Mode func only for the Liberty views; the SDC of mode scan_shift is handed off.
 * One RC corner (the kit's rules hold one model).
 * The memories have typical views only and no layout in the kit; the chip brings both.
-* The views do not carry on-chip variation or the earliest clock-to-output (above): the level
-  above times hold at the block's outputs, and every path against the block's inputs, with the
-  margins that the comparison gives, or with the block's netlist and parasitics.
+* The tile's views do not carry on-chip variation or the earliest clock-to-output (above); the
+  top's do, except on the paths through the tiles (the scan chains), which they take from the
+  tile's views. The level above times those with the margins that the comparison gives, or with
+  the block's netlist and parasitics.
+* The top's clock-to-output tables are exact at the hand-off SDC's load (5 fF); at other loads
+  their slope is the driver's at the lumped load, which takes no account of the output wire's
+  resistance. Output transitions and the clock tree paths are ``write_timing_model``'s, without
+  derates.

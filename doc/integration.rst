@@ -228,7 +228,9 @@ from, the block's ports. The port budgets (section Port budgets) count from that
 Liberty views carry the delay from ``clk`` to the registers as the clock tree path of the ``clk``
 pin (``min_clock_tree_path``, ``max_clock_tree_path``). The tile's views serve the top's own tree
 builder in the same way (Surat-MSM physical implementation, section Top). The top's views are
-listed in the Surat-MSM hand-off views. No committed report gives their clock tree path values:
+listed in the Surat-MSM hand-off views, which say how to read them (an early and a late view per
+corner, with ``read_liberty -min`` and ``-max``, the block's cell without cell delay derates;
+section Liberty views). No committed report gives their clock tree path values:
 **not measured** here.
 
 ``apb_pclk`` and the clock-domain crossings

@@ -88,8 +88,11 @@ Open at release
 
 * ``make signoff`` did not print its pass line in one run (pytest missing on the machine).
 * The views against flat timing: ``make flat-views`` on this release's hand-off (2026-12-23,
-  14:53 UTC, ``runs/flat/views.txt``) finds both views kinder than flat timing by more than the
+  14:53 UTC, commit cda9bec; ``runs/flat/views.txt`` now holds a later run) finds both views kinder than flat timing by more than the
   project's 5 ps at many pins (tile up to 52.7 ps for setup and 39.1 ps for hold, top up to
   87.2 ps and 260.8 ps, at SS), and exits with 1: the views lack the derates and the earliest
-  clock-to-output (Surat-MSM hand-off views, section Views against flat timing).
+  clock-to-output (Surat-MSM hand-off views, section Views against flat timing). After the
+  release, the top's hand-off views became an early and a late view per corner with the derates,
+  up to 44.8 ps and 33.7 ps kinder at SS on the same build (Flat timing across the hierarchy,
+  section Views against flat timing).
 * The top's margins are small (setup +11.0 ps at SS, hold +8.1 ps at FF at sign-off).

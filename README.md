@@ -86,10 +86,13 @@ Open:
   7-thread clean run (020) showed that the top's tree and ECO are sensitive to placement.
 * **The Liberty views are kinder than flat timing** (`runs/flat/views.txt`, `doc/flat_timing.rst`,
   section Views against flat timing): the missing derates and the single clock-to-output come
-  from OpenSTA's `write_timing_model`; the top's ECO allows for them by its tile derate, and an
-  integrator who times the chip with the top's views needs the same margin. `make flat-views` on
-  the release 1.0 hand-off fails by its 5 ps rule: the tile's view is up to 52.7 ps kinder for
-  setup and 39.1 ps for hold, the top's 87.2 ps and 260.8 ps, at SS.
+  from OpenSTA's `write_timing_model`. The tile's views keep them (the top was built with them;
+  the top's ECO allows for them by its tile derate). The top's hand-off now gives an early and a
+  late view per corner with the derates (Surat-MSM hand-off views, section Liberty views), to be read
+  with `read_liberty -min` and `-max`. `make flat-views` on the release 1.0 hand-off still fails
+  by its 5 ps rule: the tile's view is up to 52.7 ps kinder for setup and 39.1 ps for hold at SS;
+  the top's, 87.2 ps and 260.8 ps with `write_timing_model`'s view, is now up to 44.8 ps and
+  33.7 ps, at its scan ports, whose paths run through the tiles' views.
 
 Weaknesses found and not removed: the bench cannot make the stall rise at every stencil point at
 the top's ports (the unit benches of the tile and of a bank controller cover it). SRAM contents kept
