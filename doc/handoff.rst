@@ -85,7 +85,7 @@ Files of each level
    * - ``surat_msm_CORNER_early.lib``, ``surat_msm_CORNER_late.lib`` (CORNER slow, typ, fast)
      - the top's Liberty timing views of mode func, an early and a late view per corner, with
        the SDC's derates (below)
-     - ``flow/lib/abstract.tcl`` with ``flow/lib/view_figures.tcl`` in the same session, one
+     - ``flow/lib/abstract.tcl`` with ``flow/lib/handoff_view_figures.tcl`` in the same session, one
        corner a session, and ``flow/lib/handoff_views.py``
 
 GDS
@@ -241,7 +241,7 @@ What the views carry, in ps, at the corner of the file:
   ``write_timing_model`` wrote them (without derates).
 
 How they are made: in each corner's session of ``flow/lib/abstract.tcl``, after
-``write_timing_model``, ``flow/lib/view_figures.tcl`` measures every arc twice: with the SDC's
+``write_timing_model``, ``flow/lib/handoff_view_figures.tcl`` measures every arc twice: with the SDC's
 derates, and without them, the way ``write_timing_model`` measures (output delays and port loads
 set aside, the data launched at one input pin at a time by a clock that no exception names,
 margin = data delay, less the capturing clock's latency, plus the check's own time); and the

@@ -1,5 +1,5 @@
 """Tests of the early and late Liberty views of the top's hand-off (doc/handoff.rst, section
-Liberty views): flow/lib/view_figures.tcl, flow/lib/handoff_views.py and the pair checks of
+Liberty views): flow/lib/handoff_view_figures.tcl, flow/lib/handoff_views.py and the pair checks of
 flow/lib/handoff_check.py.
 
 tests/cases/handoff_views/minmax: two hand-written views of a block, each of whose values differs
@@ -11,7 +11,7 @@ does not.
 tests/cases/handoff_views/block: a small block of ASAP7 cells (an input into two registers, an
 input timed as a path delay that ignores the clock latency, a register to the output), its view
 written as
-flow/lib/abstract.tcl writes a level's (write_timing_model, then view_figures.tcl in the same
+flow/lib/abstract.tcl writes a level's (write_timing_model, then handoff_view_figures.tcl in the same
 OpenSTA session), the early and the late view written by handoff_views.py, and the level above
 timed three ways: flat, with the pair, and with write_timing_model's view alone (planted). The
 pair must give flat timing's slacks within 1 ps at both ports; the single view does not.

@@ -16,7 +16,7 @@
 #     estimates them when it builds and repairs the tree (flow/LEVEL/clock.tcl);
 #     the view's clock tree path (the insertion delay) is what the top's tree
 #     builder balances the tile's clock pins with;
-#   - with MSM_VIEW_FIGURES (the top's hand-off only), flow/lib/view_figures.tcl
+#   - with MSM_VIEW_FIGURES (the top's hand-off only), flow/lib/handoff_view_figures.tcl
 #     then measures each arc with the SDC's derates in the same session;
 #   - beside each view, LEVEL_CORNER.clock gives the registers' mean clock
 #     arrival, with which the top's tree and ECO centre the tiles' registers
@@ -113,5 +113,5 @@ puts "MSM: abstract of $stem at corner $view_corner written"
 # writes the early and the late view. Written after the view and the LEF,
 # which it leaves as they are.
 if { [info exists ::env(MSM_VIEW_FIGURES)] && $::env(MSM_VIEW_FIGURES) ne "" } {
-  source [file join [file dirname [file normalize [info script]]] view_figures.tcl]
+  source [file join [file dirname [file normalize [info script]]] handoff_view_figures.tcl]
 }

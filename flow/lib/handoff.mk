@@ -27,7 +27,7 @@
 #                          the levels of HANDOFF_EARLY_LATE an early and a
 #                          late view instead, LEVEL_CORNER_early.lib (read with
 #                          read_liberty -min) and LEVEL_CORNER_late.lib (-max),
-#                          with the SDC's derates (flow/lib/view_figures.tcl
+#                          with the SDC's derates (flow/lib/handoff_view_figures.tcl
 #                          in the same session, flow/lib/handoff_views.py)
 
 HANDOFF_ROOT := $(or $(ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))

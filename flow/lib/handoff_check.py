@@ -60,7 +60,7 @@ MAKERS = {
     "spef": "ORFS final stage (6_final.spef, OpenRCX with RCX_RULES)",
     "sdc": "flow/lib/handoff_sdc.tcl and flow/lib/handoff_sdc.py",
     "lib": "flow/lib/abstract.tcl (write_timing_model, one corner a session)",
-    "lib_early_late": "flow/lib/abstract.tcl (write_timing_model) with flow/lib/view_figures.tcl in "
+    "lib_early_late": "flow/lib/abstract.tcl (write_timing_model) with flow/lib/handoff_view_figures.tcl in "
                       "the same session, and flow/lib/handoff_views.py",
     "scan_chains.txt": "flow/lib/scan.tcl at placement",
 }

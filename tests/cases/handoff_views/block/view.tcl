@@ -1,8 +1,8 @@
 # The small block's view session (OpenSTA), as flow/lib/abstract.tcl writes a level's view: the
-# block's SDC, a 20 ps input transition, write_timing_model, then flow/lib/view_figures.tcl
+# block's SDC, a 20 ps input transition, write_timing_model, then flow/lib/handoff_view_figures.tcl
 # in the same session. Settings from the environment: HV_LIBS (Liberty files), HV_CASE (this
 # folder), HV_OUT (output folder), HV_ROOT (the repository); MSM_VIEW_FIGURES, DESIGN_NAME
-# and CORNERS as view_figures.tcl reads them.
+# and CORNERS as handoff_view_figures.tcl reads them.
 foreach lib $::env(HV_LIBS) {
   read_liberty $lib
 }
@@ -11,4 +11,4 @@ link_design blk
 read_sdc $::env(HV_CASE)/blk.sdc
 set_input_transition 20 [all_inputs]
 write_timing_model -library_name blk $::env(HV_OUT)/blk.lib
-source $::env(HV_ROOT)/flow/lib/view_figures.tcl
+source $::env(HV_ROOT)/flow/lib/handoff_view_figures.tcl

@@ -173,7 +173,7 @@ proc view_figures::run { } {
   measure plain $inputs $outputs $clocks
 
   set fh [open $out.tmp w]
-  puts $fh "# Written by flow/lib/view_figures.tcl in the session of flow/lib/abstract.tcl\
+  puts $fh "# Written by flow/lib/handoff_view_figures.tcl in the session of flow/lib/abstract.tcl\
  ($::env(DESIGN_NAME), corner $::env(CORNERS)): per-pin margins and clock-to-output\
  arrivals (ps) with the SDC's derates (derated) and without (plain)."
   set count 0
