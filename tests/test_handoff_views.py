@@ -17,7 +17,11 @@ timed three ways: flat, with the pair, and with write_timing_model's view alone 
 pair must give flat timing's slacks within 1 ps at both ports; the single view does not.
 
 tests/cases/handoff_views/planted: figure files and view pairs with one fault each, which
-handoff_views.py and handoff_check.py must refuse.
+handoff_views.py and handoff_check.py must refuse; and two plain views beside a pair written from
+view.lib (a level whose plain view stays in the hand-off beside its pair, as the tile's): one with
+a clock tree path 2 ps later than view.lib's (plain_other_view.lib, not the view the pair was
+written from), one with a setup time 20 ps above view.lib's and so above the pair's derated one
+(plain_setup_above.lib).
 
 The timing sessions need OpenSTA (sta), OpenROAD (openroad) and the ASAP7 Liberty files of ORFS
 (FLOW_HOME, by default /opt/orfs/flow); a test whose tool is missing fails.
@@ -192,6 +196,20 @@ def test_planted_pairs_fail(name, message):
     faults = handoff_views.check_pair((PLANTED / "pair_early.lib").read_text(),
                                       (PLANTED / name).read_text())
     assert faults and any(message in f for f in faults), faults
+
+
+def test_pair_against_the_plain_view(tmp_path):
+    assert write("good.tsv", tmp_path) == 0
+    early, late = tmp_path / "e.lib", tmp_path / "l.lib"
+    report = handoff_check.Report()
+    handoff_check.check_plain(PLANTED / "view.lib", early, late, report)
+    assert report.failed == 0, report.lines
+    for name, message in (("plain_other_view.lib", "outside the check and clock-to-output values, "
+                           "first at line 55"),
+                          ("plain_setup_above.lib", "below the plain view's 36.43")):
+        report = handoff_check.Report()
+        handoff_check.check_plain(PLANTED / name, early, late, report)
+        assert report.failed == 1 and message in report.lines[-1], report.lines
 
 
 def test_handoff_check_pair_read(tmp_path):

@@ -16,8 +16,13 @@
 #     estimates them when it builds and repairs the tree (flow/LEVEL/clock.tcl);
 #     the view's clock tree path (the insertion delay) is what the top's tree
 #     builder balances the tile's clock pins with;
-#   - with MSM_VIEW_FIGURES (the top's hand-off only), flow/lib/handoff_view_figures.tcl
+#   - with MSM_VIEW_FIGURES (make handoff), flow/lib/handoff_view_figures.tcl
 #     then measures each arc with the SDC's derates in the same session;
+#   - with MSM_VIEW_BLOCK_PAIRS ('CELL EARLY_LIB LATE_LIB ...', the top's
+#     sessions in make handoff), each hardened block is read as its early and
+#     late view (read_liberty -min and -max, in place of its plain view, which
+#     the corner's list then leaves out), its cells kept from the SDC's cell
+#     delay derates, which the pair carries;
 #   - beside each view, LEVEL_CORNER.clock gives the registers' mean clock
 #     arrival, with which the top's tree and ECO centre the tiles' registers
 #     on the top's own (flow/surat_msm/clock.tcl and eco.tcl).
@@ -39,6 +44,18 @@ if { $stem in {4_cts 5_route 6_final} } {
 # As ORFS's load_design, but with the project's SDC.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set block_pairs [expr { [info exists ::env(MSM_VIEW_BLOCK_PAIRS)] ? $::env(MSM_VIEW_BLOCK_PAIRS) : "" }]
+if { [llength $block_pairs] % 3 != 0 } {
+  error "abstract: MSM_VIEW_BLOCK_PAIRS is not CELL EARLY_LIB LATE_LIB triples ($block_pairs)"
+}
+foreach { block_cell block_early block_late } $block_pairs {
+  if { [llength [get_lib_cells -quiet */$block_cell]] != 0 } {
+    error "abstract: $block_cell is in a Liberty file of the corner's list already"
+  }
+  read_liberty -corner $view_corner -min $block_early
+  read_liberty -corner $view_corner -max $block_late
+  puts "MSM: $block_cell read as $block_early (-min) and $block_late (-max)"
+}
 read_db $::env(RESULTS_DIR)/$stem.odb
 # The SDC's set_driving_cell is left out while it is read.
 rename ::set_driving_cell ::msm_abstract_set_driving_cell
@@ -46,6 +63,14 @@ proc ::set_driving_cell { args } { }
 read_sdc $::env(MSM_SDC_FILE)
 rename ::set_driving_cell {}
 rename ::msm_abstract_set_driving_cell ::set_driving_cell
+foreach { block_cell block_early block_late } $block_pairs {
+  set block_cells [get_lib_cells */$block_cell]
+  if { [llength $block_cells] != 2 } {
+    error "abstract: [llength $block_cells] Liberty cells $block_cell, expected 2 (early and late)"
+  }
+  set_timing_derate -early -cell_delay 1.0 $block_cells
+  set_timing_derate -late -cell_delay 1.0 $block_cells
+}
 set view_slew_ps 20
 set_input_transition $view_slew_ps [all_inputs]
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -25,10 +25,12 @@
 #   LEVEL_CORNER.lib       Liberty timing view of each corner
 #                          (flow/lib/abstract.tcl, one corner a session); for
 #                          the levels of HANDOFF_EARLY_LATE an early and a
-#                          late view instead, LEVEL_CORNER_early.lib (read with
+#                          late view, LEVEL_CORNER_early.lib (read with
 #                          read_liberty -min) and LEVEL_CORNER_late.lib (-max),
 #                          with the SDC's derates (flow/lib/handoff_view_figures.tcl
-#                          in the same session, flow/lib/handoff_views.py)
+#                          in the same session, flow/lib/handoff_views.py):
+#                          the top's in place of its plain view, the tile's
+#                          beside it (HANDOFF_PLAIN_KEPT)
 
 HANDOFF_ROOT := $(or $(ROOT),$(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..))
 HANDOFF_FLOW_BUILD ?= $(or $(FLOW_BUILD),$(HANDOFF_ROOT)/build/flow)
@@ -54,12 +56,30 @@ HANDOFF_BLOCKS_surat_msm := msm_tile
 # project SDC with MSM_VIEW, as the flow writes them (flow/lib/abstract.tcl).
 HANDOFF_VIEW_SDC_surat_msm := $(HANDOFF_WORK)/sdc/surat_msm.func.view.sdc
 # Levels whose hand-off gets an early and a late view per corner, with the
-# SDC's derates, in place of write_timing_model's one view: the top's, which
-# the chip times with. The tile's views stay those that the top was built with.
-HANDOFF_EARLY_LATE := surat_msm
+# SDC's derates: the top's, which the chip times with, and the tile's, which
+# the top's own figure sessions read (below).
+HANDOFF_EARLY_LATE := msm_tile surat_msm
 handoff_early_late = $(filter $(1),$(HANDOFF_EARLY_LATE))
+# Levels of HANDOFF_EARLY_LATE whose plain view (write_timing_model's) stays in
+# the hand-off beside the pair: the tile's, with which the top's flow and
+# sign-off were built (handoff_check.py compares them with the flow's copies).
+HANDOFF_PLAIN_KEPT := msm_tile
+handoff_plain_kept = $(filter $(1),$(HANDOFF_PLAIN_KEPT))
 # The Liberty files of a level in the hand-off. $(call handoff_libs,LEVEL)
-handoff_libs = $(foreach c,$(HANDOFF_CORNERS),$(if $(call handoff_early_late,$(1)),$(1)_$(c)_early.lib $(1)_$(c)_late.lib,$(1)_$(c).lib))
+handoff_libs = $(foreach c,$(HANDOFF_CORNERS),\
+  $(if $(or $(call handoff_plain_kept,$(1)),$(if $(call handoff_early_late,$(1)),,yes)),$(1)_$(c).lib) \
+  $(if $(call handoff_early_late,$(1)),$(1)_$(c)_early.lib $(1)_$(c)_late.lib))
+# The top's view sessions read, for each hardened block, the block's early
+# and late view of their corner (read_liberty -min and -max, the block's cells
+# without the SDC's cell delay derates, which the pair carries) in place of
+# its plain view: the corner's Liberty list of the top's configuration is
+# taken from ORFS (print-LIST) with the block's plain view left out.
+HANDOFF_PAIR_BLOCKS_surat_msm := msm_tile
+handoff_corner_list_slow = SLOW_LIB_FILES
+handoff_corner_list_typ = TYP_LIB_FILES
+handoff_corner_list_fast = FAST_LIB_FILES
+# The Liberty list file of a level's view session. $(call handoff_view_libs,LEVEL,CORNER)
+handoff_view_libs = $(HANDOFF_WORK)/views/$(1)_$(2).libs
 
 handoff_results = $(HANDOFF_WORK)/$(1)/results/asap7/$(1)/base
 handoff_flow_results = $(abspath $(HANDOFF_FLOW_BUILD))/$(1)/results/asap7/$(1)/base
@@ -163,22 +183,47 @@ $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_level_rules,$(l))))
 handoff-sdc-surat_msm-scan_shift: handoff-sdc-surat_msm-func
 handoff-sdc-msm_tile-scan_shift: handoff-sdc-msm_tile-func
 
+# The Liberty list of a level's view session at a corner without the plain
+# views of its HANDOFF_PAIR_BLOCKS (each must be in the list once), and their
+# pairs present. $(call handoff_pair_libs,LEVEL,CORNER)
+define handoff_pair_libs
+	@mkdir -p $(HANDOFF_WORK)/views
+	@list=$$$$(cd $(HANDOFF_ROOT) && $(MAKE) --no-print-directory -s -f $(HANDOFF_FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(HANDOFF_ROOT)/flow/$(1)/config.mk WORK_HOME=$(HANDOFF_WORK)/$(1) \
+	  FLOW_VARIANT=base print-$(handoff_corner_list_$(2)) | sed -n 's/^$(handoff_corner_list_$(2)): *//p'); \
+	test -n "$$$$list" || { echo "handoff: ORFS gave no $(handoff_corner_list_$(2)) for $(1)"; exit 1; }; \
+	for b in $(HANDOFF_PAIR_BLOCKS_$(1)); do \
+	  count=$$$$(printf '%s\n' $$$$list | grep -c "/$$$${b}_$(2)\.lib$$$$"); \
+	  test "$$$$count" = 1 || { echo "handoff: $(handoff_corner_list_$(2)) of $(1) names $$$${b}_$(2).lib $$$$count times, expected once"; exit 1; }; \
+	  list=$$$$(printf '%s\n' $$$$list | grep -v "/$$$${b}_$(2)\.lib$$$$"); \
+	  for role in early late; do \
+	    test -s $(HANDOFF_WORK)/$$$$b/results/asap7/$$$$b/base/$$$${b}_$(2)_$$$$role.lib \
+	      || { echo "handoff: no $$$${b}_$(2)_$$$$role.lib for the view of $(1)"; exit 1; }; \
+	  done; \
+	done; \
+	echo $$$$list > $(call handoff_view_libs,$(1),$(2))
+endef
+
 # Liberty view of one corner: flow/lib/abstract.tcl on the final database, the
 # corner alone in the session. The top's sessions read the tile's hand-off
-# views of their corner. The corners of a level run one after another (each
-# session also writes the level's LEF beside the views). For a level of
-# HANDOFF_EARLY_LATE the session also writes the figures with the derates
-# (LEVEL_CORNER.figures.tsv), and flow/lib/handoff_views.py writes the early
-# and the late view from them and write_timing_model's view.
+# early and late views of their corner (HANDOFF_PAIR_BLOCKS_surat_msm). The
+# corners of a level run one after another (each session also writes the
+# level's LEF beside the views). For a level of HANDOFF_EARLY_LATE the
+# session also writes the figures with the derates (LEVEL_CORNER.figures.tsv),
+# and flow/lib/handoff_views.py writes the early and the late view from them
+# and write_timing_model's view.
 handoff_prev_corner_typ = slow
 handoff_prev_corner_fast = typ
 define handoff_view_rules
 handoff-view-$(1)-$(2): handoff-inputs $(if $(HANDOFF_VIEW_SDC_$(1)),handoff-sdc-$(1) handoff-views-msm_tile) \
 		$(if $(handoff_prev_corner_$(2)),handoff-view-$(1)-$(handoff_prev_corner_$(2)))
+	$(if $(HANDOFF_PAIR_BLOCKS_$(1)),$(call handoff_pair_libs,$(1),$(2)))
 	$(call handoff_orfs,$(1),run,RUN_SCRIPT=$(HANDOFF_ROOT)/flow/lib/abstract.tcl \
 	  RUN_LOG_NAME_STEM=handoff_abstract_$(2) CORNERS=$(2) \
-	  $(if $(HANDOFF_VIEW_SDC_$(1)),MSM_SDC_FILE=$(HANDOFF_VIEW_SDC_$(1))),\
-	  MSM_ABSTRACT_SOURCE=6_final $(if $(call handoff_early_late,$(1)),MSM_VIEW_FIGURES=$(call handoff_results,$(1))/$(1)_$(2).figures.tsv),$(1)_view_$(2))
+	  $(if $(HANDOFF_VIEW_SDC_$(1)),MSM_SDC_FILE=$(HANDOFF_VIEW_SDC_$(1))) \
+	  $(if $(HANDOFF_PAIR_BLOCKS_$(1)),$(handoff_corner_list_$(2))="$$$$(cat $(call handoff_view_libs,$(1),$(2)))"),\
+	  MSM_ABSTRACT_SOURCE=6_final $(if $(call handoff_early_late,$(1)),MSM_VIEW_FIGURES=$(call handoff_results,$(1))/$(1)_$(2).figures.tsv) \
+	  $(if $(HANDOFF_PAIR_BLOCKS_$(1)),MSM_VIEW_BLOCK_PAIRS='$(foreach b,$(HANDOFF_PAIR_BLOCKS_$(1)),$(b) $(call handoff_results,$(b))/$(b)_$(2)_early.lib $(call handoff_results,$(b))/$(b)_$(2)_late.lib)'),$(1)_view_$(2))
 	@test -s $(call handoff_results,$(1))/$(1)_$(2).lib || { echo "handoff: no $(1)_$(2).lib"; exit 1; }
 	$(if $(call handoff_early_late,$(1)),@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_views.py write \
 	  --lib $(call handoff_results,$(1))/$(1)_$(2).lib --figures $(call handoff_results,$(1))/$(1)_$(2).figures.tsv \
@@ -239,7 +284,8 @@ handoff-check: handoff-collect
 	test -n "$$tech_lef" -a -n "$$rcx" || { echo "handoff: ORFS gave no TECH_LEF or RCX_RULES"; exit 1; }; \
 	cd $(HANDOFF_ROOT) && taskset -c $(HANDOFF_CPUS) python3 flow/lib/handoff_check.py \
 	  --out $(HANDOFF_OUT) --work $(HANDOFF_WORK) --levels '$(HANDOFF_LEVELS)' \
-	  --modes '$(HANDOFF_MODES)' --early-late '$(HANDOFF_EARLY_LATE)' --tech-lef $$tech_lef --rcx-rules $$rcx \
+	  --modes '$(HANDOFF_MODES)' --early-late '$(HANDOFF_EARLY_LATE)' \
+	  --plain-kept '$(HANDOFF_PLAIN_KEPT)' --tech-lef $$tech_lef --rcx-rules $$rcx \
 	  --elapsed "took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/started) )) s up to the checks"
 	@echo "handoff: make handoff took $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/started) )) s"
 
