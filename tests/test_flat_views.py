@@ -1,9 +1,10 @@
 """Tests of the views-against-flat comparison (flow/lib/flat_views.py) on planted inputs.
 
-tests/cases/flat_views/good holds a hand-written set of one corner's three sessions
-(flat, top_view, tile_view), the two Liberty views and the comparison SDC, in which every view is
-at most 2.2 ps kinder than flat timing; its top_view session read the top's early and late views
-with -min and -max, the view's cell without cell delay derates. tests/cases/flat_views/planted holds session files with
+tests/cases/flat_views/good holds a hand-written set of one corner's four sessions
+(flat, top_view, tile_view, tile_pair), the Liberty views (the top's, the tile's plain view and
+its early and late views) and the comparison SDC, in which every view is at most 2.2 ps kinder
+than flat timing; its top_view and tile_pair sessions read the early and late views with -min
+and -max, the view's cell without cell delay derates. tests/cases/flat_views/planted holds session files with
 one fault each, which replace their good counterpart. Each test runs the comparison as
 make flat-views does (the 'compare' command) and checks its verdict. No timing session runs.
 """
@@ -28,6 +29,7 @@ def run_compare(folder: Path, out: Path, threshold: float = 5.0) -> int:
         "compare", "--sessions", str(folder), "--corners", "ss", "--view-corner", "ss=slow",
         "--top-lib", str(folder / "surat_msm_{corner}.lib"),
         "--tile-lib", str(folder / "msm_tile_{corner}.lib"),
+        "--tile-pair-lib", str(folder / "msm_tile_{corner}_late.lib"),
         "--sdc", str(folder / "compare.sdc"), "--out", str(out), "--excerpt", str(out / "excerpt.txt"),
         "--threshold", str(threshold)])
 
@@ -50,6 +52,13 @@ def test_good_set_passes(tmp_path, capsys):
     assert "msm_tile view SS setup: largest difference +2.2 ps at u_tile0/stall" in text
     # The flat setup time at the tile's stall pin, in the view's frame: 79.77 + 2.23.
     assert "stall in         setup      1     79.8     82.0" in text
+    # The tile's early and late views: their own block, less kind than flat at every pin.
+    assert "msm_tile early/late view SS setup: largest difference -1.8 ps at u_tile0/stall" in text
+    assert "msm_tile early/late view SS hold: largest difference -0.9 ps at u_tile0/stall" in text
+    assert ("views read: msm_tile_slow_early.lib (-min), msm_tile_slow_late.lib (-max); cell "
+            "msm_tile without cell delay derates") in text
+    # Its setup time at stall is the late view's, 4 ps above the plain view's 79.8.
+    assert "stall in         setup      1     83.8     82.0" in text
     assert (tmp_path / "out" / "excerpt.txt").read_text().startswith("Surat-MSM: the levels'")
 
 
@@ -58,6 +67,13 @@ def test_kinder_tile_view_is_a_defect(tmp_path, capsys):
     assert run_compare(folder, tmp_path / "out") == 1
     out = capsys.readouterr().out
     assert "msm_tile ss hold u_tile0/stall: the view is kinder by 10.1 ps" in out
+
+
+def test_kinder_tile_pair_is_a_defect(tmp_path, capsys):
+    folder = planted(tmp_path, "tile_pair_ss_hold_kinder.tsv")
+    assert run_compare(folder, tmp_path / "out") == 1
+    out = capsys.readouterr().out
+    assert "msm_tile early/late ss hold u_tile0/acc_valid: the view is kinder by 12.0 ps" in out
 
 
 def test_kinder_top_view_is_a_defect(tmp_path, capsys):
@@ -88,7 +104,12 @@ def test_arc_missing_from_the_view_is_a_defect(tmp_path, capsys):
 @pytest.mark.parametrize("name, message", [
     ("top_view_ss_single_view.tsv", "did not read an early view with read_liberty -min and a late "
      "view with -max (read: plain surat_msm_slow.lib)"),
-    ("top_view_ss_derated_view.tsv", "did not keep the view's cell from cell delay derates"),
+    ("top_view_ss_derated_view.tsv", "did not keep the view's cell surat_msm from cell delay "
+     "derates"),
+    ("tile_pair_ss_single_view.tsv", "the tile_pair session did not read an early view with "
+     "read_liberty -min and a late view with -max (read: plain msm_tile_slow.lib)"),
+    ("tile_pair_ss_derated_view.tsv", "the tile_pair session did not keep the view's cell "
+     "msm_tile from cell delay derates"),
     ("flat_ss_truncated.tsv", "truncated (no 'end' line)"),
     ("flat_ss_unparsed.tsv", "cannot read 'port\tpart_valid\tinput\t20.00'"),
     ("tile_view_ss_error.tsv", "the session recorded an error: flat_tile_pins"),
@@ -106,6 +127,14 @@ def test_missing_session_fails(tmp_path, capsys):
     (folder / "tile_view_ss.tsv").unlink()
     assert run_compare(folder, tmp_path / "out") == 1
     assert "tile_view_ss.tsv: missing" in capsys.readouterr().err
+
+
+def test_missing_tile_pair_session_fails(tmp_path, capsys):
+    folder = tmp_path / "sessions"
+    shutil.copytree(CASES / "good", folder)
+    (folder / "tile_pair_ss.tsv").unlink()
+    assert run_compare(folder, tmp_path / "out") == 1
+    assert "tile_pair_ss.tsv: missing" in capsys.readouterr().err
 
 
 def test_missing_clock_tree_path_fails(tmp_path, capsys):

@@ -4,10 +4,14 @@
 # views, on the hand-off's netlists and parasitics.
 #
 #   make flat-views    the comparison SDC and the wrapper of the top's view,
-#                      then at each corner three OpenSTA sessions
-#                      (flow/lib/flat_views.tcl: flat, top_view, tile_view;
-#                      top_view reads the top's early view with -min and its
-#                      late view with -max, as the chip's owner reads them),
+#                      then at each corner four OpenSTA sessions
+#                      (flow/lib/flat_views.tcl: flat, top_view, tile_view,
+#                      tile_pair; top_view reads the top's early view with
+#                      -min and its late view with -max, as the chip's owner
+#                      reads them; tile_view the tile's plain view, as the
+#                      top's flow and sign-off read it; tile_pair the tile's
+#                      early and late views, as the top's view sessions of
+#                      make handoff read them),
 #                      then the tables in FV_OUT and the excerpt FV_RUNS
 #                      (flow/lib/flat_views.py); fails on a defect (a view
 #                      kinder than flat timing by more than FV_THRESHOLD ps)
@@ -32,6 +36,9 @@ FV_INPUTS ?= $(FV_HANDOFF)/work/inputs.tsv
 # The top's views: an early and a late view per corner (make handoff), which
 # the top_view session reads with read_liberty -min and -max. $(call fv_top_lib,CORNER,ROLE)
 fv_top_lib = $(FV_HANDOFF)/surat_msm/surat_msm_$(FV_VIEW_CORNER_$(1))_$(2).lib
+# The tile's early and late views, which the tile_pair session reads so.
+# $(call fv_tile_lib,CORNER,ROLE)
+fv_tile_lib = $(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(1))_$(2).lib
 # Corners: ss and ff, the hand-off's slow and fast views.
 FV_CORNERS ?= ss ff
 FV_VIEW_CORNER_ss := slow
@@ -48,7 +55,7 @@ FV_STA ?= sta
 FV_CPUS ?= 11-14
 FV_THREADS ?= 4
 
-FV_KINDS := flat top_view tile_view
+FV_KINDS := flat top_view tile_view tile_pair
 FV_SESSIONS := $(foreach c,$(FV_CORNERS),$(foreach k,$(FV_KINDS),$(k)_$(c)))
 fv_corner = $(lastword $(subst _, ,$(1)))
 fv_kind = $(patsubst %_$(call fv_corner,$(1)),%,$(1))
@@ -62,7 +69,8 @@ flat-views-prepare:
 	@mkdir -p $(FV_OUT)/sessions
 	@for f in $(FV_TOP_V) $(FV_TOP_SPEF) $(FV_TILE_V) $(FV_TILE_SPEF) $(FV_TOP_SDC) \
 	  $(foreach c,$(FV_CORNERS),$(call fv_top_lib,$(c),early) $(call fv_top_lib,$(c),late) \
-	    $(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(c)).lib); do \
+	    $(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(c)).lib \
+	    $(call fv_tile_lib,$(c),early) $(call fv_tile_lib,$(c),late)); do \
 	  test -s $$f || { echo "flat-views: $$f is missing or empty (make handoff)"; exit 1; }; done
 	cd $(FV_ROOT) && python3 flow/lib/flat_views.py sdc --handoff-sdc $(FV_TOP_SDC) --out $(FV_OUT)/compare.sdc
 	cd $(FV_ROOT) && python3 flow/lib/flat_views.py wrapper \
@@ -85,7 +93,10 @@ $(addprefix flat-views-,$(FV_SESSIONS)): flat-views-%: flat-views-prepare
 	  FV_THREADS=$(FV_THREADS) FLAT_TOP_V=$(FV_TOP_V) FLAT_TOP_SPEF=$(FV_TOP_SPEF) \
 	  FLAT_TILE_V=$(FV_TILE_V) FLAT_TILE_SPEF=$(FV_TILE_SPEF) \
 	  $(if $(filter top_view,$(call fv_kind,$*)),FV_VIEW_LIB_MIN=$(call fv_top_lib,$(call fv_corner,$*),early) \
-	    FV_VIEW_LIB_MAX=$(call fv_top_lib,$(call fv_corner,$*),late) FV_VIEW_CELL=surat_msm,\
+	    FV_VIEW_LIB_MAX=$(call fv_top_lib,$(call fv_corner,$*),late) FV_VIEW_CELL=surat_msm) \
+	  $(if $(filter tile_pair,$(call fv_kind,$*)),FV_VIEW_LIB_MIN=$(call fv_tile_lib,$(call fv_corner,$*),early) \
+	    FV_VIEW_LIB_MAX=$(call fv_tile_lib,$(call fv_corner,$*),late) FV_VIEW_CELL=msm_tile) \
+	  $(if $(filter tile_view,$(call fv_kind,$*)),\
 	    FV_VIEW_LIB=$(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(call fv_corner,$*)).lib) \
 	  FV_WRAPPER=$(FV_OUT)/wrapper.v FV_WRAPPER_TOP=surat_msm_view \
 	  taskset -c $(FV_CPUS) $(FV_STA) -no_splash -exit $(FV_ROOT)/flow/lib/flat_views.tcl \
@@ -98,6 +109,7 @@ flat-views-compare: $(addprefix flat-views-,$(FV_SESSIONS))
 	  --corners '$(FV_CORNERS)' --view-corner '$(foreach c,$(FV_CORNERS),$(c)=$(FV_VIEW_CORNER_$(c)))' \
 	  --top-lib '$(FV_HANDOFF)/surat_msm/surat_msm_{corner}_late.lib' \
 	  --tile-lib '$(FV_HANDOFF)/msm_tile/msm_tile_{corner}.lib' \
+	  --tile-pair-lib '$(FV_HANDOFF)/msm_tile/msm_tile_{corner}_late.lib' \
 	  --sdc $(FV_OUT)/compare.sdc --out $(FV_OUT) --excerpt $(FV_RUNS) --inputs $(FV_INPUTS) \
 	  --threshold $(FV_THRESHOLD)
 

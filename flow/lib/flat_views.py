@@ -8,8 +8,9 @@ Three commands, run by flow/lib/flat_views.mk (make flat-views):
              '-reference_pin [get_pins {...}]' left out, so that the port budgets count from the
              clock's edge at the port, which the wrapper of the view has too;
 ``wrapper``  a netlist with one instance of a Liberty view, its ports those of the view's cell;
-``compare``  reads the sessions' figures (flow/lib/flat_views.tcl: flat, top_view, tile_view at each
-             corner), writes the tables to the output folder and an excerpt, and judges.
+``compare``  reads the sessions' figures (flow/lib/flat_views.tcl: flat, top_view, tile_view,
+             tile_pair at each corner), writes the tables to the output folder and an excerpt,
+             and judges.
 
 The comparison. Every session times the same design under the same SDC, so a figure differs
 between two sessions only by what the view models differently:
@@ -29,6 +30,11 @@ between two sessions only by what the view models differently:
   setup and hold times are also derived from the view session's arrivals and slacks, and must
   equal the Liberty's (a check of the frame). The clock: the view's clock tree path against each
   tile's register latencies behind its clock pin.
+* msm_tile early and late views: the same, with the tile_pair session, which reads the tile's
+  early view with read_liberty -min and its late view with -max, the tile's cell kept from cell
+  delay derates (its records view_read and view_derate; otherwise ``compare`` fails), as the
+  top's view sessions of the hand-off read them. The requirement at an input is the pair's
+  setup or hold time (the same in both views, taken from the late one).
 
 A view whose setup or hold requirement at a pin is kinder than flat timing by more than the
 threshold (5 ps) is a defect. A port or pin that flat timing constrains and the view does not is a
@@ -48,7 +54,11 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 GENERATOR = "flow/lib/flat_views.py"
-SESSIONS = ("flat", "top_view", "tile_view")
+SESSIONS = ("flat", "top_view", "tile_view", "tile_pair")
+# The views of each pair session: the session, the Liberty cell, and its name in the report.
+PAIR_SESSIONS = {"top_view": "surat_msm", "tile_pair": "msm_tile"}
+# The tile's early and late views' name in the report.
+PAIR_VIEW = "msm_tile early/late"
 KINDER_EPSILON = 0.05
 
 
@@ -340,17 +350,19 @@ def sdc_clock(text: str) -> tuple[float, float, float]:
     return float(period.group(1)), float(setup.group(1)), float(hold.group(1))
 
 
-def check_top_view_read(corner: str, view: Session) -> str:
-    """The top_view session read the top's views as the chip's owner reads them: an early view with
-    read_liberty -min, a late one with -max, the view's cell without cell delay derates. Returns
-    a line for the report."""
+def check_pair_read(corner: str, kind: str, view: Session) -> str:
+    """A pair session (top_view, tile_pair) read its level's views as the level above reads them:
+    an early view with read_liberty -min, a late one with -max, the view's cell (PAIR_SESSIONS)
+    without cell delay derates. Returns a line for the report."""
     if set(view.views) != {"min", "max"} or view.views["min"] == view.views["max"]:
-        raise ViewsError(f"{corner}: the top_view session did not read an early view with "
+        raise ViewsError(f"{corner}: the {kind} session did not read an early view with "
                          f"read_liberty -min and a late view with -max (read: "
                          f"{', '.join(f'{k} {Path(v).name}' for k, v in sorted(view.views.items())) or 'none'})")
-    if len(view.view_derate) != 1 or list(view.view_derate.values())[0] != (1.0, 1.0):
-        raise ViewsError(f"{corner}: the top_view session did not keep the view's cell from cell "
-                         f"delay derates ({view.view_derate or 'no record'})")
+    if (set(view.view_derate) != {PAIR_SESSIONS[kind]}
+            or list(view.view_derate.values())[0] != (1.0, 1.0)):
+        raise ViewsError(f"{corner}: the {kind} session did not keep the view's cell "
+                         f"{PAIR_SESSIONS[kind]} from cell delay derates "
+                         f"({view.view_derate or 'no record'})")
     return (f"  views read: {Path(view.views['min']).name} (-min), {Path(view.views['max']).name} "
             f"(-max); cell {list(view.view_derate)[0]} without cell delay derates")
 
@@ -373,13 +385,14 @@ def compare_top(corner: str, flat: Session, view: Session) -> list[Row]:
 
 
 def compare_tile(corner: str, flat: Session, view: Session, lib: dict[str, LibPin],
-                 clock: tuple[float, float, float]) -> tuple[list[Row], float]:
-    """Rows of the tile pins, and the largest difference between the view's setup and hold times
-    derived from the view session and the Liberty's (the frame check)."""
+                 clock: tuple[float, float, float], name: str = "msm_tile",
+                 kind: str = "tile_view") -> tuple[list[Row], float]:
+    """Rows of the tile pins (view NAME), and the largest difference between the view's setup and
+    hold times derived from the view session (KIND) and the Liberty's (the frame check)."""
     period, u_setup, u_hold = clock
     rows = []
     if not flat.tile_pins or not view.tile_pins:
-        raise ViewsError(f"{corner}: no tile pin figures in the flat or the tile_view session")
+        raise ViewsError(f"{corner}: no tile pin figures in the flat or the {kind} session")
     missing = sorted(set(flat.tile_pins) ^ set(view.tile_pins))
     if missing:
         raise ViewsError(f"{corner}: tile pins in one session only: {missing[:5]}")
@@ -390,15 +403,15 @@ def compare_tile(corner: str, flat: Session, view: Session, lib: dict[str, LibPi
         if v_direction != direction:
             raise ViewsError(f"{corner}: {tile}/{pin} is {direction} in flat, {v_direction} with the view")
         if tile not in view.tile_clk:
-            raise ViewsError(f"{corner}: no clock arrival at {tile}/clk in the tile_view session")
+            raise ViewsError(f"{corner}: no clock arrival at {tile}/clk in the {kind} session")
         clk_late, clk_early = view.tile_clk[tile]
         arr = view.tile_arr.get(key)
         if arr is None or clk_late is None or clk_early is None:
-            raise ViewsError(f"{corner}: no arrivals at {tile}/{pin} in the tile_view session")
+            raise ViewsError(f"{corner}: no arrivals at {tile}/{pin} in the {kind} session")
         a_max_r, a_max_f, a_min_r, a_min_f, s_max_r, s_max_f, s_min_r, s_min_f = arr
         group = tile_group(pin)
-        setup = Row("msm_tile", corner, tile, pin, group, "setup", v_setup, f_setup)
-        hold = Row("msm_tile", corner, tile, pin, group, "hold", v_hold, f_hold)
+        setup = Row(name, corner, tile, pin, group, "setup", v_setup, f_setup)
+        hold = Row(name, corner, tile, pin, group, "hold", v_hold, f_hold)
         if direction == "input":
             lp = lib.get(pin)
             if lp is None:
@@ -634,20 +647,27 @@ def compare(args) -> int:
             view_corner = args.view_corner.get(corner, corner)
             top_lib = parse_liberty(Path(args.top_lib.format(corner=view_corner)).read_text())[1]
             tile_lib = parse_liberty(Path(args.tile_lib.format(corner=view_corner)).read_text())[1]
+            pair_lib = parse_liberty(Path(args.tile_pair_lib.format(corner=view_corner)).read_text())[1]
 
-            read_line = check_top_view_read(corner, sessions["top_view"])
+            read_line = check_pair_read(corner, "top_view", sessions["top_view"])
+            pair_read_line = check_pair_read(corner, "tile_pair", sessions["tile_pair"])
             top_rows = compare_top(corner, sessions["flat"], sessions["top_view"])
             tile_rows, frame = compare_tile(corner, sessions["flat"], sessions["tile_view"],
                                             tile_lib, clock)
             if frame > args.frame_tolerance:
                 raise ViewsError(f"{corner}: the tile view session's setup and hold times differ from "
                                  f"the Liberty's by up to {frame:.2f} ps: the comparison's frame is wrong")
-            write_pins(out / f"pins_{corner}.tsv", top_rows + tile_rows)
+            pair_rows, frame = compare_tile(corner, sessions["flat"], sessions["tile_pair"],
+                                            pair_lib, clock, PAIR_VIEW, "tile_pair")
+            if frame > args.frame_tolerance:
+                raise ViewsError(f"{corner}: the tile_pair session's setup and hold times differ from "
+                                 f"the late view's by up to {frame:.2f} ps: the comparison's frame is wrong")
+            write_pins(out / f"pins_{corner}.tsv", top_rows + tile_rows + pair_rows)
             top_lines = summarise(top_rows)
             tile_lines = summarise(tile_rows)
-            top_defects = defects(top_rows, threshold)
-            tile_defects = defects(tile_rows, threshold)
-            all_defects += top_defects + tile_defects
+            pair_lines = summarise(pair_rows)
+            all_defects += (defects(top_rows, threshold) + defects(tile_rows, threshold)
+                            + defects(pair_rows, threshold))
 
             block = [f"surat_msm view at {corner.upper()}: worst slack of each port group, wrapper "
                      "of the view against flat (ps); diff = the largest of view minus flat over the "
@@ -655,7 +675,8 @@ def compare(args) -> int:
             block += [read_line]
             block += group_table(top_lines, with_req=False)
             block += clock_lines_top(corner, sessions["flat"], top_lib)
-            block += ["", f"msm_tile view at {corner.upper()}, all eight tiles: inputs' requirement "
+            block += ["", f"msm_tile view at {corner.upper()} (the plain view, which the top's flow "
+                      "and sign-off read), all eight tiles: inputs' requirement "
                       "= the setup or hold time at the pin against the tile's clock pin (the view's "
                       "from its Liberty, flat's in the same frame), outputs' = clock-to-output at "
                       "the pin (setup: latest, hold: earliest); worst slack over the group's pins; "
@@ -666,8 +687,19 @@ def compare(args) -> int:
             block += ["", f"msm_tile view at {corner.upper()}: flat requirement at each tile's "
                       "inputs, the largest over the group's pins (ps), against the view's"]
             block += per_tile_table(tile_rows)
+            block += ["", f"{PAIR_VIEW} views at {corner.upper()}, all eight tiles, as above with "
+                      "the tile's early and late views: inputs' requirement = the pair's setup or "
+                      "hold time (the same in both views); outputs' = clock-to-output at the pin "
+                      "(setup: the late view's, hold: the early view's) (ps)"]
+            block += [pair_read_line]
+            block += group_table(pair_lines, with_req=True)
+            block += clock_lines_tile(corner, sessions["flat"], sessions["tile_pair"], pair_lib)
+            block += ["", f"{PAIR_VIEW} views at {corner.upper()}: flat requirement at each "
+                      "tile's inputs, the largest over the group's pins (ps), against the pair's"]
+            block += per_tile_table(pair_rows)
             report += block + [""]
-            for name, rows in (("surat_msm", top_rows), ("msm_tile", tile_rows)):
+            for name, rows in (("surat_msm", top_rows), ("msm_tile", tile_rows),
+                               (PAIR_VIEW, pair_rows)):
                 both = [r for r in rows if r.state == "both"]
                 for check in ("setup", "hold"):
                     members = [r for r in both if r.check == check]
@@ -677,7 +709,8 @@ def compare(args) -> int:
                     low = min(members, key=lambda r: r.kinder)
                     where = lambda r: f"{r.block}/{r.pin}" if r.block else r.pin
                     largest.append(f"{name} view {corner.upper()} {check}: largest difference "
-                                   f"{top.kinder:+.1f} ps at {where(top)} (view kinder), smallest "
+                                   f"{top.kinder:+.1f} ps at {where(top)} "
+                                   f"({'view kinder' if top.kinder > KINDER_EPSILON else 'nowhere kinder'}), smallest "
                                    f"{low.kinder:+.1f} ps at {where(low)}")
             excerpt += block + [""]
     except (OSError, ViewsError) as error:
@@ -750,6 +783,8 @@ def main(argv: list[str] | None = None) -> int:
     p.add_argument("--corners", default="ss ff")
     p.add_argument("--top-lib", required=True, help="path with {corner}")
     p.add_argument("--tile-lib", required=True, help="path with {corner}")
+    p.add_argument("--tile-pair-lib", required=True,
+                   help="the tile's late view, path with {corner}")
     p.add_argument("--view-corner", default="",
                    help="the views' corner names: 'ss=slow ff=fast'")
     p.add_argument("--sdc", type=Path, required=True, help="the comparison SDC")

@@ -13,6 +13,11 @@
 #   FV_KIND=tile_view  the top's final netlist and parasitics with the tile's
 #                      view (msm_tile_CORNER.lib) for its eight instances: the
 #                      top as the flow and sign-off time it
+#   FV_KIND=tile_pair  the same with the tile's early and late views
+#                      (msm_tile_CORNER_early.lib with read_liberty -min,
+#                      msm_tile_CORNER_late.lib with -max, the tile's cell
+#                      without the SDC's cell delay derates): the top as the
+#                      hand-off's view sessions time it
 #
 # Every session reads the same SDC (FV_SDC): the top's hand-off SDC of mode
 # func with its port budgets counted from the clock's edge at the port (no
@@ -29,7 +34,9 @@
 # FLAT_TILE_V, FLAT_TILE_SPEF, FV_WORK (a folder for flat_timing's own files);
 # top_view: FV_VIEW_LIB_MIN, FV_VIEW_LIB_MAX (the early and the late view),
 # FV_VIEW_CELL (surat_msm), FV_WRAPPER (the wrapper netlist, its module
-# FV_WRAPPER_TOP); tile_view: FV_VIEW_LIB, FLAT_TOP_V, FLAT_TOP_SPEF.
+# FV_WRAPPER_TOP); tile_view: FV_VIEW_LIB, FLAT_TOP_V, FLAT_TOP_SPEF;
+# tile_pair: FV_VIEW_LIB_MIN, FV_VIEW_LIB_MAX, FV_VIEW_CELL (msm_tile),
+# FLAT_TOP_V, FLAT_TOP_SPEF.
 #
 # The TSV (times in ps) has one record a line, the first word its kind:
 #   port      NAME DIR setup_slack hold_slack
@@ -43,14 +50,14 @@
 #   tile_arr  TILE PIN arrival_max_rise arrival_max_fall arrival_min_rise
 #             arrival_min_fall slack_max_rise slack_max_fall slack_min_rise
 #             slack_min_fall (tile_view: at the view's pin)
-#   tile_clk  TILE late early   (tile_view: clk arrival at the view's pin)
+#   tile_clk  TILE late early   (tile_view, tile_pair: clk arrival at the view's pin)
 #   clock     NAME late early   (flat: register clock latencies, from the
 #             arrival at the clk port: top = the top's registers and macro
 #             clock pins, all = every flip-flop of both levels, and TILE =
 #             the latest and earliest register of each tile, absolute)
 #   view_read ROLE FILE   a view the session read: ROLE min (read_liberty
 #             -min), max (-max) or plain
-#   view_derate CELL early late   (top_view) the cell delay derates set on
+#   view_derate CELL early late   (top_view, tile_pair) the cell delay derates set on
 #             the view's cell after the SDC (1.00 1.00: none)
 #   error     TEXT
 # A figure that has no path is written as 'none'.
@@ -430,14 +437,15 @@ if { [catch {
       sta::set_crpr_enabled 0
       fv::ports
     }
-    tile_view {
+    tile_view -
+    tile_pair {
       fv::load_view $::env(FLAT_TOP_V) surat_msm $::env(FLAT_TOP_SPEF)
       sta::set_crpr_enabled 0
       fv::ports
       fv::view_tile_pins
     }
     default {
-      error "FV_KIND is '$::fv::kind', not flat, top_view or tile_view"
+      error "FV_KIND is '$::fv::kind', not flat, top_view, tile_view or tile_pair"
     }
   }
 } message options] } {
