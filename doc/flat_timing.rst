@@ -210,8 +210,10 @@ Views against flat timing
 =========================
 
 The chip's owner times the chip with the top's Liberty views (``surat_msm_CORNER_early.lib`` and
-``surat_msm_CORNER_late.lib``, read with ``read_liberty -min`` and ``-max``), and the flow and
-sign-off time the top with the tile's (``msm_tile_CORNER.lib``). ``make flat-views``
+``surat_msm_CORNER_late.lib``, read with ``read_liberty -min`` and ``-max``), the flow and
+sign-off time the top with the tile's plain views (``msm_tile_CORNER.lib``), and the top's view
+sessions of the hand-off measure the top's views with the tile's early and late views
+(``msm_tile_CORNER_early.lib`` and ``_late.lib``, read the same way). ``make flat-views``
 (``flow/lib/flat_views.mk``) measures how far each view's setup and hold requirements are from
 flat timing of the routed design, at SS and FF, and judges them: a view kinder than flat timing by
 more than 5 ps at a pin, or a pin that flat timing constrains and the view does not, is a defect.
@@ -222,7 +224,8 @@ The figures of the subsections Results and Causes come from the build of commit 
 of 3175c3f), before the view script left out the SDC's driving cells (commit d20a579), with
 ``write_timing_model``'s one view per corner for both levels. The subsection The top's early and
 late views gives the runs on the hand-off of release 1.0 before and after the top's views became
-a pair with the SDC's derates; ``runs/flat/views.txt`` holds the later one.
+a pair with the SDC's derates, and the subsection The tile's early and late views the run after
+the tile's views became one too; ``runs/flat/views.txt`` holds the last.
 
 The top's early and late views
 ------------------------------
@@ -233,7 +236,7 @@ tile views:
 
 * before: commit cda9bec, 2026-12-23 14:53 UTC, the top's view as ``write_timing_model`` writes it
   (one file per corner, no derates, the latest clock-to-output standing for the earliest);
-* after: commit 85aabd7, 2026-12-23 16:19 UTC (``runs/flat/views.txt``), the top's early and late
+* after: commit 85aabd7, 2026-12-23 16:19 UTC, the top's early and late
   views (Surat-MSM hand-off views, section Liberty views), read with ``-min`` and ``-max`` and the
   view's cell kept from cell delay derates. The run took about 3.5 minutes (flat sessions 80 s and
   82 s).
@@ -286,8 +289,8 @@ What still differs, and why:
   views are measured on the top with the tile's views, as the top's flow and sign-off time it,
   and those keep ``write_timing_model``'s properties: no derates and one clock-to-output (the
   tile's own rows of the excerpt: ``scan_in`` 45.1 ps for setup, ``scan_out`` 32.3 ps for hold at
-  SS). Measuring the top's figures with an early and a late tile view would remove this part; it
-  is not done.
+  SS). The top's figures are now measured with the tile's early and late views; the subsection
+  The tile's early and late views gives what that removed and what remains.
 * The inputs' slews (``grid_*`` up to 10.2 ps for hold and 8.7 ps for setup, ``apb_*`` 7.0 ps for
   hold, SS). The views are measured with a 20 ps transition at every input
   (``flow/lib/abstract.tcl``); at the level above the hand-off SDC's ``BUFx2`` drives the port's
@@ -299,10 +302,81 @@ What still differs, and why:
   chip's tree builder, the timer does not use them: at SS the late view's 401.5 to 488.5 ps
   against flat timing's 387.0 to 520.3 ps at the top's registers and memory clock pins).
 
+The tile's early and late views
+-------------------------------
+
+The hand-off now also writes the tile's views as an early and a late view per corner, by the
+top's method, beside its plain views (Surat-MSM hand-off views, section The tile's early and late
+views), and the top's view sessions read that pair instead of the plain view. ``make flat-views``
+at commit 4744ce5 (2026-12-23 16:43 UTC, ``runs/flat/views.txt``; ``make handoff`` with the
+content of commit 314d61a first, on the same build) judges the tile's plain view and its pair in
+the same run, and the top's view measured with the pair. The run took 3 minutes 7 seconds (flat
+sessions 64 s and 71 s, each ``tile_pair`` session 9 to 10 s). The before figures of the top
+are those of the run of 85aabd7 above.
+
+How much kinder the top's view is than flat timing at its scan ports, the largest over the group
+(ps; the other port groups are unchanged, as in the table above):
+
+==============  ================  ================  ================  ================
+port group      SS setup          SS hold           FF setup          FF hold
+                before / after    before / after    before / after    before / after
+==============  ================  ================  ================  ================
+scan_* in       44.8 / 28.0       18.9 / 5.3        29.2 / 19.2       12.3 / 2.0
+scan_* out      3.3 / 4.7         33.7 / 4.5        4.9 / 10.6        20.3 / 5.3
+==============  ================  ================  ================  ================
+
+The top's largest are now 28.0 ps for setup (``scan_in[9]``) and 10.2 ps for hold
+(``grid_dr_ready``, the input slew below) at SS, 19.2 ps and 5.8 ps at FF. Ports kinder by more
+than 5 ps: 37 for setup and 45 for hold at SS, 9 and 5 at FF (39, 75, 16 and 31 before).
+
+How much kinder the tile's views are than flat timing in the top, over the eight tiles' pins of
+each group: the plain view (``tile_view``) / the early and late views (``tile_pair``), the same
+run (ps):
+
+==============  ================  ================  ================  ================
+pin group       SS setup          SS hold           FF setup          FF hold
+                plain / pair      plain / pair      plain / pair      plain / pair
+==============  ================  ================  ================  ================
+op_* in         52.7 / 36.4       17.8 / 1.3        30.5 / 20.5       10.8 / 0.8
+cfg_parity in   47.9 / 32.0       14.7 / -1.9       32.1 / 22.4       10.8 / 0.8
+rd_data in      37.7 / 21.4       16.8 / 0.2        17.7 / 7.8        10.6 / 0.7
+scan_in in      45.1 / 28.4       19.0 / 1.7        30.5 / 20.5       11.6 / 1.3
+stall in        21.8 / 20.2       -4.2 / -5.9       10.3 / 9.3        1.7 / 0.7
+rst_sync_n in   30.5 / 17.9       7.2 / -5.9        16.5 / 9.3        4.4 / -2.9
+acc_* out       -12.0 / 1.0       31.6 / 3.4        -7.7 / -0.9       18.4 / 3.1
+psum_* out      -12.5 / 1.8       39.1 / 3.7        -7.0 / -0.5       21.6 / 3.2
+rd_* out        -11.6 / 0.2       33.7 / 3.0        -7.7 / -1.5       18.6 / 3.3
+scan_out out    -9.2 / 5.0        32.3 / 3.1        6.9 / 12.6        18.1 / 3.1
+==============  ================  ================  ================  ================
+
+The pair is within 3.7 ps of flat timing for hold at every pin (3.3 ps at FF), where the plain
+view was up to 39.1 ps kinder; its outputs' setup is within 5.0 ps at SS. What remains, and why:
+
+* The inputs' setup, up to 36.4 ps kinder at ``u_tile6/op_off[20]`` at SS (900 pins kinder by
+  more than 5 ps, 764 at FF); the top's ``scan_in`` setup inherits it (28.0 ps at ``scan_in[9]``,
+  whose path enters the tile at ``u_tile4/scan_in[1]``, 28.4 ps there). The pair is measured with a 20 ps
+  transition at every input, as the top's; in the top the tile's inputs see far slower edges: at
+  SS 280 ps at ``u_tile6/op_off[20]``, 197 ps at ``u_tile0/cfg_parity[2]``, 156 ps at
+  ``u_tile3/rd_data[14]``, 153 ps at ``u_tile4/scan_in[1]``, 146 ps at ``u_tile2/stall`` (an
+  OpenSTA session that loads the design as the ``tile_pair`` session of the run of 4744ce5,
+  ``report_checks -fields slew``, not committed). A slower edge lengthens the first stage behind
+  the pin; the views' scalar checks cannot follow it. That this is the whole remainder is likely,
+  not shown: no run measured the pair at those slews.
+* The late clock-to-output at outputs with a large load in the top: ``u_tile5/scan_out[1]``
+  drives 22.2 fF at FF and its latest arrival is 12.6 ps earlier than flat timing's (5.0 ps at
+  SS), where ``acc_valid`` (10.3 fF) and ``psum_data[8]`` (18.7 fF) are within 1.8 ps (the same
+  session at FF). The tables are exact at the tile SDC's 5 fF; away from it their slope is the
+  driver's at the lumped load. The plain view was pessimistic there (by 9.2 ps at SS) because the
+  top's SDC derates its whole clock-to-output by 5%, which the pair, carrying the tile's own
+  derates, is kept from. The top's ``scan_*`` outputs inherit it (setup 4.7 ps at SS, 10.6 ps at
+  FF).
+* The plain view stays what it was (the top's flow and sign-off read it); its judgment is kept in
+  the report beside the pair's and still fails by the 5 ps rule.
+
 Method
 ------
 
-``flow/lib/flat_views.tcl`` runs three OpenSTA sessions at each corner, all under one SDC: the
+``flow/lib/flat_views.tcl`` runs four OpenSTA sessions at each corner, all under one SDC: the
 top's hand-off SDC of mode func with its reference pins left out, so that every port budget counts
 from the clock's edge at the port (``build/flat/views/compare.sdc``; the slacks are therefore not
 the block's own, only their differences count). Clock reconvergence pessimism removal is off in
@@ -320,8 +394,13 @@ gating checks, the clock gates' mended Liberty).
     them. The session records what it read, and ``compare`` fails when it did not read the pair
     so;
 ``tile_view``
-    the top's netlist and parasitics with the tile's view for the eight tiles, as the flow and
-    sign-off time the top.
+    the top's netlist and parasitics with the tile's plain view for the eight tiles, as the flow
+    and sign-off time the top;
+``tile_pair``
+    the same with the tile's early view read with ``read_liberty -min``, its late view with
+    ``-max``, and the tile's cell kept from the SDC's cell delay derates, as the top's view
+    sessions of the hand-off read them. The session records what it read, and ``compare`` fails
+    when it did not read the pair so.
 
 ``surat_msm`` view: the worst setup and hold slack of each port (paths from an input, to an
 output) in ``top_view`` against ``flat``; the difference view minus flat is how much kinder the
@@ -337,6 +416,8 @@ slacks; for an output, the clock-to-output at the pin (latest for setup, earlies
 view's setup and hold times are also derived from the ``tile_view`` session's arrivals and
 slacks and must equal the Liberty's within 0.5 ps, which checks the frame. The clock: the view's
 clock tree path against each tile's register latencies less the arrival at its clock pin.
+``msm_tile early/late`` views: the same with the ``tile_pair`` session, the setup and hold times
+taken from the late view (the pair's are equal), in tables and defects of their own.
 
 ``flow/lib/flat_views.py compare`` writes ``build/flat/views/views.txt`` (the tables),
 ``pins_ss.tsv`` and ``pins_ff.tsv`` (every pin and check) and the excerpt
@@ -347,10 +428,13 @@ missing, truncated, holds an error or a line it cannot read, or a figure is miss
 by 11.0 ps and an arc missing from a view are defects; a truncated or unreadable session, an
 error record, a session whose arrivals contradict the Liberty, a missing session, a view
 without a clock tree path, a ``top_view`` session that read one view for both checks and one
-that left the view's cell with the SDC's cell derates fail.
+that left the view's cell with the SDC's cell derates fail; so do a ``tile_pair`` session that
+read the tile's plain view, one that left the tile's cell with the SDC's cell derates, and a
+missing ``tile_pair`` session, and a pair 12 ps kinder than flat timing for hold is a defect.
 
 Each flat session took about 70 s, each view session 4 to 12 s; ``make flat-views`` took
-2 minutes 51 seconds.
+2 minutes 51 seconds (the run of 2026-12-22 below). With the ``tile_pair`` sessions, in the run of
+4744ce5: flat 64 and 71 s, view sessions 4 to 12 s, 3 minutes 7 seconds in all.
 
 Results
 -------
@@ -519,9 +603,10 @@ of the flow):
   ``write_timing_model`` runs in the session, the setup groups of the first merged into the second.
 * The derates and the earliest clock-to-output do not come through ``write_timing_model``; a
   step after it in the same session can measure them per pin and rewrite the view's values as an
-  early and a late view, as the top's hand-off now does (subsection The top's early and late
-  views). The tile's views, which the top was built and signed off with, keep them out: the
-  level above needs a margin for them (in the order of 20 ps of setup and hold at SS), or times
-  those paths flat, as this document does.
+  early and a late view, as the hand-off now does for both levels (subsections The top's early
+  and late views and The tile's early and late views). The tile's plain views, which the top was
+  built and signed off with, keep them out: the top's flow and sign-off need a margin for them
+  (in the order of 20 ps of setup and hold at SS), or time those paths flat, as this document
+  does.
 * The slow clock edges at ``u_tile0`` and ``u_tile3`` are the top's clock tree's: the nets that
   feed those two clock pins.

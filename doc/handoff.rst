@@ -34,8 +34,9 @@ Make variables, with their defaults: ``HANDOFF_FLOW_BUILD`` (``build/flow``), ``
 ``HANDOFF_THREADS`` (4) for the sessions, ``HANDOFF_PYTHON`` (``$PYTHON_EXE``, a Python with
 KLayout's module, for the GDS).
 
-The steps, in order: the tile's three Liberty views; each level's SDC of each mode; the top's
-early and late Liberty views of each corner; each level's LEF and netlist with supply connections;
+The steps, in order: the tile's three Liberty views and its early and late views of each corner;
+each level's SDC of each mode; the top's early and late Liberty views of each corner (its
+sessions read the tile's early and late views); each level's LEF and netlist with supply connections;
 each level's GDS; the copy into ``build/handoff/LEVEL/``; the checks, which write ``build/handoff/MANIFEST.txt`` (generated:
 the inputs, every file with its size, checksum and maker, every check with PASS or FAIL). The
 target fails when a check fails or cannot run.
@@ -82,6 +83,10 @@ Files of each level
      - the tile's Liberty timing views of mode func at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
        FF (0.77 V, 0 C), those that the top was built with
      - ``flow/lib/abstract.tcl``, one corner a session
+   * - ``msm_tile_CORNER_early.lib``, ``msm_tile_CORNER_late.lib`` (CORNER slow, typ, fast)
+     - the tile's Liberty timing views of mode func as an early and a late view per corner, with
+       the SDC's derates, written from the plain view beside them (below)
+     - as the top's pair, in the same session as the tile's plain view
    * - ``surat_msm_CORNER_early.lib``, ``surat_msm_CORNER_late.lib`` (CORNER slow, typ, fast)
      - the top's Liberty timing views of mode func, an early and a late view per corner, with
        the SDC's derates (below)
@@ -187,8 +192,8 @@ tile's views (``make msm_tile-abstract``). The tile's views are written from its
 mode func with ``MSM_VIEW`` set (no driving cell on the clock) and equal those that the top was
 built with (checked). The top's are written from its hand-off SDC of mode func with the clocks'
 driving cell removed (``handoff_sdc.py --view``, ``surat_msm.func.view.sdc`` in the work folder),
-and read the tile's hand-off view of the same corner and the memories' typical views. There are no
-views of mode scan_shift.
+and read the tile's hand-off early and late views of the same corner (section The tile's early and
+late views) and the memories' typical views. There are no views of mode scan_shift.
 
 Clock tree paths of ``clk`` (rise): tile 186.3 to 248.0 ps at SS, 140.4 to 178.0 at TT, 114.3 to
 139.0 at FF; top 181.6 to 519.8 ps at SS, 149.6 to 409.5 at TT, 133.0 to 358.6 at FF. The top's
@@ -198,8 +203,9 @@ Two properties of OpenSTA's ``write_timing_model`` matter to whoever times with 
 sets the SDC's derates aside while it writes the model, so that the 5% of on-chip variation, and
 the 10% on the memories' typical-only views, are not in the arcs; and it writes one clock-to-output
 delay, the latest, which then also stands for the earliest. Both make its views kinder than the
-routed design. The tile's views keep them (the top was built and signed off with them); the top's
-views are written again without them.
+routed design. The tile's plain views keep them (the top was built and signed off with them);
+the top's views, and the tile's early and late views beside its plain ones, are written again
+without them.
 
 The top's early and late views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,6 +278,42 @@ times ``rst_n`` or ``apb_presetn`` against the clock, without the hand-off SDC's
 ``set_max_delay -ignore_clock_latency`` on them, finds them pessimistic by that latency (about
 425 ps at SS for ``rst_n``).
 
+The tile's early and late views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside its three plain views, which stay as the top's flow and sign-off read them (checked equal
+to the flow's, byte for byte), the tile hands off ``msm_tile_CORNER_early.lib`` (library
+``msm_tile_early``) and ``msm_tile_CORNER_late.lib`` (``msm_tile_late``), made as the top's pair
+above: in the session of the tile's plain view of the corner, after ``write_timing_model``,
+``flow/lib/handoff_view_figures.tcl`` measures every arc with the tile's SDC derates (5% on cells
+and wires) and without, and ``flow/lib/handoff_views.py`` writes the pair from the plain view. The
+clock-to-output tables are set at the tile SDC's load (5 fF at every output). A level above reads
+them as the chip reads the top's: ``read_liberty -min`` the early view, ``-max`` the late view, and
+no cell delay derates on the tile's cells.
+
+The top's view sessions in ``make handoff`` read them so: for the corner of the session, the
+Liberty list of the top's configuration (``SLOW_LIB_FILES``, ``TYP_LIB_FILES`` or
+``FAST_LIB_FILES``, taken from ORFS) without the tile's plain view, then the tile's pair of that
+corner with ``read_liberty -corner CORNER -min`` and ``-max`` (``MSM_VIEW_BLOCK_PAIRS`` of
+``flow/lib/abstract.tcl``), and after the SDC ``set_timing_derate -early`` and ``-late
+-cell_delay 1.0`` on the tile's two Liberty cells. The session stops when the list names the
+tile's plain view other than once or when a pair is missing. The top's own SDC sessions, its
+physical session and its flow keep reading the tile's plain views.
+
+In ``make handoff`` with the content of commit 314d61a on the release 1.0 build (run before the
+commit, so that its manifest names the parent, ca1bda2; every check passed; 489 s, 482 s of it
+up to the checks; the figures took 16 to 18 s of each tile view session) the tile's pair moves
+the plain view's values at SS: setup +1.6 to +45.1 ps, hold +1.5 to +18.2 ps, the latest clock-to-output +2.1 to
++7.6 ps, the earliest -42.2 to -57.8 ps; at FF setup +0.9 to +29.9, hold +0.9 to +10.8, the latest
+clock-to-output +2.9 to +5.1, the earliest -24.0 to -29.5 ps; TT lies between. The top's pair,
+read against the run of commit 85aabd7 on the same build, changed at its scan ports only, whose
+paths run through the tiles: at SS ``scan_in`` setup +15.3 to +16.7 ps and hold +15.7 to +17.2 ps,
+``scan_out`` clock-to-output -10.0 to -14.3 ps (late view) and -24.0 to -30.1 ps (early view); at
+FF +9.4 to +10.1, +9.7 to +10.4, -5.3 to -6.4 and -13.2 to -15.0 ps. The latest clock-to-output
+falls because the top's SDC no longer derates the tile's arcs by 5% as a whole: the late view
+carries the tile's own derates, and sets its tables at the SDC's load rather than at
+``write_timing_model``'s lumped load.
+
 Checks
 ======
 
@@ -289,10 +331,13 @@ Checks
 * SDC: its generator named; the constraint state equal to the project's (above);
 * Liberty: read into a fresh OpenROAD session (``flow/lib/handoff_read.tcl``, one session a
   file), with setup, hold, clock-to-output and clock tree arcs, its ports those of the netlist;
-  the corner's conditions listed; for the top, each of the six files so, its header naming
-  ``flow/lib/handoff_views.py``, and each corner's two files a pair (the same setup and hold
-  values and pins, libraries of distinct names, no earliest clock-to-output after the latest)
-  that reads into one fresh session with ``read_liberty -min`` and ``-max``;
+  the corner's conditions listed; for the top's and the tile's early and late views, each of the
+  six files of a level so, its header naming ``flow/lib/handoff_views.py``, and each corner's two
+  files a pair (the same setup and hold values and pins, libraries of distinct names, no earliest
+  clock-to-output after the latest) that reads into one fresh session with ``read_liberty -min``
+  and ``-max``; for the tile, whose plain views stay beside the pair, each corner's pair written
+  from the plain view of the corner (every line equal but the library name and the setup, hold
+  and clock-to-output values, and no setup or hold value below the plain one);
 * LEF: read into a fresh OpenROAD session after the kit's technology LEF; its size the die's, its
   signal pins the netlist's ports, supply pins ``VDD`` and ``VSS``; read back by
   ``handoff_lef.py``: at the top the keep-out obstructed on each of M1 to M7, no obstruction on M8
@@ -309,7 +354,9 @@ differing constraint states, a chain flop missing or not a scan flop, a submodul
 ports, a truncated Liberty file, a Liberty file without the level's cell, a truncated LEF, and the
 planted view pairs of ``tests/cases/handoff_views/planted``: a late view named as the early one,
 setup values that differ between the two, a late clock-to-output before the early one, an early
-view read as its own late view) and stops if any of them passes; a good planted pair must pass.
+view read as its own late view; and, against a pair written from the planted plain view, a plain
+view whose clock tree path differs and one whose setup time lies above the pair's) and stops if
+any of them passes; a good planted pair, and the pair against its own plain view, must pass.
 ``make test-handoff-views`` (``tests/test_handoff_views.py``, part of ``make ci``) runs the pair
 checks and ``handoff_views.py`` on the planted inputs (a figure missing, one too many, one without
 derates that differs from the view, a truncated file, an earliest clock-to-output after the
@@ -323,31 +370,35 @@ FF with flat timing of the hand-off's netlists and parasitics (both levels, load
 ``flow/lib/flat_timing.tcl`` loads them), all under one SDC: the top's hand-off SDC of mode func
 with the reference pins left out. Its ``top_view`` session reads the top's views as the chip's
 owner reads them (the early view with ``-min``, the late view with ``-max``, the block's cell
-without cell delay derates), and the comparison fails when it did not. The method and the tables
+without cell delay derates), and its ``tile_pair`` session reads the tile's early and late views
+so in the top; the comparison fails when either did not. The method and the tables
 are in Flat timing across the hierarchy, section Views against flat timing.
 
-``make flat-views`` at commit 85aabd7 on the hand-off of release 1.0 (2026-12-23 16:19 UTC; the
-excerpt in ``runs/flat/views.txt``), against the run on the same build with
-``write_timing_model``'s one view per corner (commit cda9bec, 14:53 UTC), the largest amounts by
-which the top's view is kinder than flat timing (ps; negative: the view is the more pessimistic):
+Two runs on the hand-off of release 1.0 give the top's view before and after its sessions read
+the tile's early and late views: commit 85aabd7 (2026-12-23 16:19 UTC; the tile read as its plain
+view) and commit 4744ce5 (16:43 UTC, the excerpt in ``runs/flat/views.txt``); the run of commit
+cda9bec (14:53 UTC) had ``write_timing_model``'s one view per corner for the top. The largest
+amounts by which the top's view is kinder than flat timing (ps; negative: the view is the more
+pessimistic):
 
-======  ======  ==========================  ===========================
-corner  check   before                      after
-======  ======  ==========================  ===========================
-SS      setup   87.2 at ``rst_n``           44.8 at ``scan_in[9]``
-SS      hold    260.8 at ``res_data[4]``    33.7 at ``scan_out[8]``
-FF      setup   60.5 at ``rst_n``           29.2 at ``scan_in[9]``
-FF      hold    187.6 at ``res_data[4]``    20.3 at ``scan_out[0]``
-======  ======  ==========================  ===========================
+======  ======  ==========================  ==========================  ==========================
+corner  check   cda9bec                     85aabd7                     4744ce5
+======  ======  ==========================  ==========================  ==========================
+SS      setup   87.2 at ``rst_n``           44.8 at ``scan_in[9]``      28.0 at ``scan_in[9]``
+SS      hold    260.8 at ``res_data[4]``    33.7 at ``scan_out[8]``     10.2 at ``grid_dr_ready``
+FF      setup   60.5 at ``rst_n``           29.2 at ``scan_in[9]``      19.2 at ``scan_in[9]``
+FF      hold    187.6 at ``res_data[4]``    20.3 at ``scan_out[0]``     5.8 at ``grid_dr_ready``
+======  ======  ==========================  ==========================  ==========================
 
-Outside the scan ports the top's view is now within 10.2 ps of flat timing (``grid_dr_ready``,
-hold, SS), and within 3.3 ps at every output and at the ``part_*``, ``res_*`` and reset inputs.
-The rest is not in the top's own timing: the scan chains run through the tiles, and the top's
-views are measured on the top with the tile's views, which keep ``write_timing_model``'s
-properties (no derates, one clock-to-output) because the top was built and signed off with them.
-By the 5 ps rule the top's view is still a defect at 39 ports for setup and 75 for hold at SS
-(16 and 31 at FF). The tile's view is unchanged: kinder by up to 52.7 ps for setup and 39.1 ps
-for hold at SS.
+Only the scan ports changed between the last two runs (at SS ``scan_*`` inputs 44.8 to 28.0 ps
+for setup and 18.9 to 5.3 ps for hold, ``scan_*`` outputs 33.7 to 4.5 ps for hold and 3.3 to
+4.7 ps for setup). The rest of the top's ports are as before, within 10.2 ps of flat timing. The
+same runs judge the tile's views in the top (Flat timing across the hierarchy, section Views
+against flat timing): the plain view, kinder by up to 52.7 ps for setup and 39.1 ps for hold at
+SS in both runs, and, in the run of 4744ce5, the early and late views, kinder by up to 36.4 ps
+for setup (at ``op_*`` inputs) and 3.7 ps for hold. By the 5 ps rule the top's view is still a
+defect at 37 ports for setup and 45 for hold at SS (9 and 5 at FF), and the tile's pair at 900
+tile pins for setup at SS (764 at FF) and at none for hold.
 
 Limits
 ======
@@ -355,10 +406,16 @@ Limits
 * Mode func only for the Liberty views; the SDC of mode scan_shift is handed off.
 * One RC corner (the kit's rules hold one model).
 * The memories have typical views only and no layout in the kit; the chip brings both.
-* The tile's views do not carry on-chip variation or the earliest clock-to-output (above); the
-  top's do, except on the paths through the tiles (the scan chains), which they take from the
-  tile's views. The level above times those with the margins that the comparison gives, or with
-  the block's netlist and parasitics.
+* The tile's plain views do not carry on-chip variation or the earliest clock-to-output (above);
+  its early and late views, and the top's, which are measured with them, do. Both pairs are
+  measured with a 20 ps transition at every input: at SS the tile's inputs in the top see 146 to
+  280 ps at the pin where the pair is kindest in each input group (``u_tile6/op_off[20]``:
+  280 ps; an OpenSTA session
+  loaded as the ``tile_pair`` session of the run of 4744ce5, ``report_checks -fields slew``, not
+  committed), and its setup
+  times there remain up to 36.4 ps kinder than flat timing at SS, which the top's ``scan_in``
+  setup inherits (28.0 ps). The level above times those paths with the margins that the
+  comparison gives, or with the block's netlist and parasitics.
 * The top's clock-to-output tables are exact at the hand-off SDC's load (5 fF); at other loads
   their slope is the driver's at the lumped load, which takes no account of the output wire's
   resistance. Output transitions and the clock tree paths are ``write_timing_model``'s, without

@@ -84,15 +84,21 @@ Open:
 * **The top's closure margins are small**: setup +11.0 ps at SS and hold +8.1 ps at FF at
   sign-off, after an ECO of 2,671 cells that reroutes every signal net. The record of the
   7-thread clean run (020) showed that the top's tree and ECO are sensitive to placement.
-* **The Liberty views are kinder than flat timing** (`runs/flat/views.txt`, `doc/flat_timing.rst`,
-  section Views against flat timing): the missing derates and the single clock-to-output come
-  from OpenSTA's `write_timing_model`. The tile's views keep them (the top was built with them;
-  the top's ECO allows for them by its tile derate). The top's hand-off now gives an early and a
-  late view per corner with the derates (Surat-MSM hand-off views, section Liberty views), to be read
-  with `read_liberty -min` and `-max`. `make flat-views` on the release 1.0 hand-off still fails
-  by its 5 ps rule: the tile's view is up to 52.7 ps kinder for setup and 39.1 ps for hold at SS;
-  the top's, 87.2 ps and 260.8 ps with `write_timing_model`'s view, is now up to 44.8 ps and
-  33.7 ps, at its scan ports, whose paths run through the tiles' views.
+* **The Liberty views are kinder than flat timing** (`runs/flat/views.txt`; Flat timing across the
+  hierarchy, section Views against flat timing): the missing derates and the single
+  clock-to-output come from OpenSTA's `write_timing_model`. The tile's plain views keep them (the
+  top was built with them; the top's ECO allows for them by its tile derate). The hand-off now
+  gives both levels an early and a late view per corner with the derates (Surat-MSM hand-off
+  views, sections The top's early and late views and The tile's early and late views), to be read
+  with `read_liberty -min` and `-max`, and measures the top's with the tile's. `make flat-views`
+  at commit 4744ce5 on the release 1.0 hand-off still fails by its 5 ps rule: the tile's plain
+  view is up to 52.7 ps kinder for setup and 39.1 ps for hold at SS; its pair 36.4 ps and 3.7 ps,
+  the rest at its inputs' setup, likely from the 20 ps edge with which the pair is measured (the
+  top gives those pins up to 280 ps); the top's, 87.2 ps and 260.8 ps with
+  `write_timing_model`'s view (commit cda9bec), 44.8 ps and 33.7 ps
+  with its pair measured on the tile's plain view (commit 85aabd7), is now up to 28.0 ps for setup
+  (`scan_in[9]`, through the tile's inputs) and 10.2 ps for hold (`grid_dr_ready`, its own input
+  slew).
 
 Weaknesses found and not removed: the bench cannot make the stall rise at every stencil point at
 the top's ports (the unit benches of the tile and of a bank controller cover it). SRAM contents kept
