@@ -406,3 +406,59 @@ def test_runner_missing_gds_fails(tmp_path):
 
 if __name__ == "__main__":
     sys.exit(pytest.main(["-q", __file__]))
+
+
+# ---------------------------------------------------------------------------
+# The commit label of the reports (flow/lib/checks/common.py git_commit and
+# flow/lib/flat_summary.py git_commit): a change under runs/, where make
+# signoff writes its excerpts while it runs, leaves the label on the commit;
+# a change to any other tracked file is named.
+# ---------------------------------------------------------------------------
+
+def _label_repo(tmp_path):
+    repo = tmp_path / "repo"
+    (repo / "runs").mkdir(parents=True)
+    (repo / "flow").mkdir()
+    (repo / "runs" / "summary.txt").write_text("old\n")
+    (repo / "flow" / "stage.tcl").write_text("old\n")
+    env = dict(os.environ, GIT_AUTHOR_NAME="t", GIT_AUTHOR_EMAIL="t@t", GIT_COMMITTER_NAME="t",
+               GIT_COMMITTER_EMAIL="t@t")
+    for cmd in (["init", "-q"], ["add", "-A"], ["commit", "-q", "-m", "c"]):
+        subprocess.run(["git", "-C", str(repo), *cmd], check=True, env=env)
+    return repo
+
+
+def _labels(repo):
+    sys.path.insert(0, str(ROOT / "flow" / "lib" / "checks"))
+    sys.path.insert(0, str(ROOT / "flow" / "lib"))
+    try:
+        import common
+        import flat_summary
+        saved = flat_summary.ROOT
+        flat_summary.ROOT = str(repo)
+        try:
+            return common.git_commit(str(repo)), flat_summary.git_commit()
+        finally:
+            flat_summary.ROOT = saved
+    finally:
+        sys.path.pop(0)
+        sys.path.pop(0)
+
+
+def test_commit_label_ignores_runs(tmp_path):
+    repo = _label_repo(tmp_path)
+    head = subprocess.run(["git", "-C", str(repo), "rev-parse", "--short", "HEAD"], check=True,
+                          capture_output=True, text=True).stdout.strip()
+    assert _labels(repo) == (head, head)
+    (repo / "runs" / "summary.txt").write_text("written by the run\n")
+    checks_label, flat_label = _labels(repo)
+    assert checks_label.startswith(head) and "modified" not in checks_label
+    assert flat_label.startswith(head) and "uncommitted" not in flat_label
+
+
+def test_commit_label_names_a_change_outside_runs(tmp_path):
+    repo = _label_repo(tmp_path)
+    (repo / "flow" / "stage.tcl").write_text("edited\n")
+    checks_label, flat_label = _labels(repo)
+    assert "modified outside runs/" in checks_label
+    assert "uncommitted changes outside runs/" in flat_label

@@ -112,9 +112,17 @@ def git_commit():
                               capture_output=True, text=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         return "unknown (git rev-parse failed)"
-    changed = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--untracked-files=no"],
-                             capture_output=True, text=True).stdout.strip()
-    return head + (" (with uncommitted changes)" if changed else "")
+    # runs/ holds the excerpts that make signoff writes while it runs (this
+    # summary among them), so a change there does not make the tree differ
+    # from the commit that was built.
+    def status(*pathspec):
+        return subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--untracked-files=no",
+                               "--", *pathspec], capture_output=True, text=True).stdout.strip()
+    if status(".", ":(exclude)runs"):
+        return head + " (with uncommitted changes outside runs/)"
+    if status("runs"):
+        return head + " (unchanged outside runs/, whose excerpts the run writes)"
+    return head
 
 
 def read_manifest(path):

@@ -93,16 +93,23 @@ def now_utc():
 def git_commit(root):
     """Short commit of the checkout, with a note if its tracked files differ
     from that commit."""
+    # runs/ holds the excerpts that make signoff writes while it runs, so a
+    # change there does not make the tree differ from the commit that was built.
+    def status(*pathspec):
+        return subprocess.run(["git", "-C", root, "status", "--porcelain",
+                               "--untracked-files=no", "--", *pathspec],
+                              capture_output=True, text=True, check=True).stdout.strip()
     try:
         commit = subprocess.run(["git", "-C", root, "rev-parse", "--short", "HEAD"],
                                 capture_output=True, text=True, check=True).stdout.strip()
-        status = subprocess.run(["git", "-C", root, "status", "--porcelain",
-                                 "--untracked-files=no"],
-                                capture_output=True, text=True, check=True).stdout.strip()
+        outside = status(".", ":(exclude)runs")
+        inside = status("runs")
     except (OSError, subprocess.CalledProcessError):
         return "unknown (git failed)"
-    if status:
-        return f"{commit} (tracked files modified)"
+    if outside:
+        return f"{commit} (tracked files modified outside runs/)"
+    if inside:
+        return f"{commit} (unchanged outside runs/, whose excerpts the run writes)"
     return commit
 
 
