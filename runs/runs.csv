@@ -84,3 +84,6 @@ surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,89a2cc2,2026-12-23,records/023-cle
 both,flat,11.7,,8.1,,,,,89a2cc2,2026-12-23,records/023-clean-signoff-pass.rst,"PASS: setup +11.68 SS, hold +8.07 FF, skew 66.09 ps, insertion 513.54 ps; make signoff stopped after it at the four-state step (no pytest)"
 msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,cda9bec,2026-12-23,records/024-release-1-0.rst,"--release on the build of 89a2cc2: SIGNOFF PASS (27 checks)"
 surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,cda9bec,2026-12-23,records/024-release-1-0.rst,"--release on the build of 89a2cc2: SIGNOFF PASS (29 checks); make handoff: every check passed"
+msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,7fda1bf,2026-12-23,records/025-clean-signoff-one-run.rst,"clean checkout of c49160a: SIGNOFF PASS (26 checks); figures as record 023"
+surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,7fda1bf,2026-12-23,records/025-clean-signoff-one-run.rst,"clean checkout of c49160a: SIGNOFF PASS (28 checks); figures as record 023"
+both,flat,11.7,,8.1,,,,,7fda1bf,2026-12-23,records/025-clean-signoff-one-run.rst,"PASS; make signoff printed 'signoff: all items passed in 9630 s'"

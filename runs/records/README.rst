@@ -84,4 +84,5 @@ Records
 022    Clean make signoff of 6941935: tile PASS, top fails one slew pin (339 ps); flat passes
 023    Clean make signoff of 89a2cc2: SIGNOFF PASS at both levels, flat passes; pytest missing
 024    Release 1.0: --release SIGNOFF PASS at both levels; hand-off after a view script fix
+025    Clean make signoff of c49160a: every item passed in one run (9630 s), figures as 023
 =====  ==========================================================================================
