@@ -318,7 +318,8 @@ def generate(out: Path) -> list[Path]:
 
 
 # Top-level names under tests/cases that other writers own (see compare_trees).
-OTHER_WRITERS = ("unit_", "checks/", "flat/", "runs_table/", "fourstate/", "targets/", "flat_views/", "power_breakdown/")
+OTHER_WRITERS = ("unit_", "checks/", "flat/", "runs_table/", "fourstate/", "targets/", "flat_views/", "power_breakdown/",
+                 "handoff_views/")
 
 
 def compare_trees(expected: Path, actual: Path) -> list[str]:
@@ -327,9 +328,10 @@ def compare_trees(expected: Path, actual: Path) -> list[str]:
     Folders named ``unit_*`` hold the unit benches' vectors, written by tests/unit/gen_unit_cases.py
     and compared by tests/test_units.py; ``checks`` and ``flat`` hold hand-written inputs of
     tests/test_checks.py and tests/test_flat_summary.py; ``runs_table``, ``fourstate``,
-    ``targets``, ``flat_views`` and ``power_breakdown`` those of tests/test_runs_table.py,
-    tests/test_fourstate.py, tests/test_targets.py, tests/test_flat_views.py and
-    tests/test_power_breakdown.py. These are left out here.
+    ``targets``, ``flat_views``, ``power_breakdown`` and ``handoff_views`` those of
+    tests/test_runs_table.py, tests/test_fourstate.py, tests/test_targets.py,
+    tests/test_flat_views.py, tests/test_power_breakdown.py and tests/test_handoff_views.py.
+    These are left out here.
     """
     def ours(root: Path) -> set[str]:
         rels = {p.relative_to(root).as_posix() for p in root.rglob("*") if p.is_file()}
