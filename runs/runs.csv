@@ -87,3 +87,5 @@ surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,cda9bec,2026-12-23,records/024-rel
 msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,7fda1bf,2026-12-23,records/025-clean-signoff-one-run.rst,"clean checkout of c49160a: SIGNOFF PASS (26 checks); figures as record 023"
 surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,7fda1bf,2026-12-23,records/025-clean-signoff-one-run.rst,"clean checkout of c49160a: SIGNOFF PASS (28 checks); figures as record 023"
 both,flat,11.7,,8.1,,,,,7fda1bf,2026-12-23,records/025-clean-signoff-one-run.rst,"PASS; make signoff printed 'signoff: all items passed in 9630 s'"
+msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,7fda1bf,2026-12-23,records/026-release-bars-handoff-pairs.rst,"--release on the build of c49160a: SIGNOFF PASS (27 checks)"
+surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,7fda1bf,2026-12-23,records/026-release-bars-handoff-pairs.rst,"--release on the build of c49160a: SIGNOFF PASS (29 checks); make handoff with early/late views: every check passed"

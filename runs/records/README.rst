@@ -85,4 +85,5 @@ Records
 023    Clean make signoff of 89a2cc2: SIGNOFF PASS at both levels, flat passes; pytest missing
 024    Release 1.0: --release SIGNOFF PASS at both levels; hand-off after a view script fix
 025    Clean make signoff of c49160a: every item passed in one run (9630 s), figures as 023
+026    Release bars on the build of c49160a; hand-off with early and late views of both levels
 =====  ==========================================================================================
