@@ -90,8 +90,8 @@ Open:
   7-thread clean run (020) showed that the top's tree and ECO are sensitive to placement.
 * **The Liberty views are kinder than flat timing** (`runs/flat/views.txt`; Flat timing across the
   hierarchy, section Views against flat timing): OpenSTA's `write_timing_model` leaves out the
-  derates and writes one clock-to-output delay, the latest, for the earliest too. The tile's plain views
-  keep that (the top was built and signed off with them; the top's ECO allows for it by its tile
+  derates and writes one clock-to-output delay, the latest, for the earliest too. The tile's
+  plain views keep that (the top was built and signed off with them; the top's ECO allows for it by its tile
   derate). The hand-off gives both levels an early and a late view per corner with the derates
   (Surat-MSM hand-off views), read with `read_liberty -min` and `-max`. `make flat-views` at
   commit 7fda1bf on the build of record 025 still fails by its 5 ps rule, largest at SS (setup /
