@@ -8,15 +8,28 @@ from the other's; OpenSTA, reading the early one with read_liberty -min and the 
 clock-to-output and the setup time from the late view. Read without -min and -max (planted), it
 does not.
 
+tests/cases/handoff_views/slew_table: a hand-written view whose setup and hold times are tables
+indexed by the constrained pin's transition (template msm_check_slew, as handoff_views.py writes
+them); OpenSTA, with the data pin's transition set between, on and beyond the index points, must
+take the tables' linear interpolation (handoff_views.lookup) and the hand-computed values. Planted:
+the same tables under a template indexed by the related pin's transition (wrong_axis.lib), which
+the data pin's transition does not move.
+
 tests/cases/handoff_views/block: a small block of ASAP7 cells (an input into two registers, an
 input timed as a path delay that ignores the clock latency, a register to the output), its view
 written as
 flow/lib/abstract.tcl writes a level's (write_timing_model, then handoff_view_figures.tcl in the same
 OpenSTA session), the early and the late view written by handoff_views.py, and the level above
 timed three ways: flat, with the pair, and with write_timing_model's view alone (planted). The
-pair must give flat timing's slacks within 1 ps at both ports; the single view does not.
+view session measures the setup and hold at the transitions of view_check_slews_ps, and the level
+above drives the block's data inputs with a 120 ps transition, between two of them. The pair must
+give flat timing's slacks within 1 ps at both ports; the single view does not, and neither does
+the pair written from the figures at the view's 20 ps alone (planted, scalar setup and hold).
 
-tests/cases/handoff_views/planted: figure files and view pairs with one fault each, which
+tests/cases/handoff_views/planted: tables.tsv, the figures of good.tsv with the setup and hold at
+five more input transitions (a pair with tables, which must pass the pair checks and the check
+against the plain view, and fail it with a table below the plain view's figure at 20 ps), and
+tables_missing.tsv, one of them left out; figure files and view pairs with one fault each, which
 handoff_views.py and handoff_check.py must refuse; and two plain views beside a pair written from
 view.lib (a level whose plain view stays in the hand-off beside its pair, as the tile's): one with
 a clock tree path 2 ps later than view.lib's (plain_other_view.lib, not the view the pair was
@@ -97,6 +110,52 @@ def test_plain_read_is_not_a_pair(tmp_path):
 
 
 # ---------------------------------------------------------------------------------------------
+# Setup and hold tables indexed by the data pin's transition
+# ---------------------------------------------------------------------------------------------
+
+SLEW_TABLE = CASES / "slew_table"
+TABLE_SLEWS = (10, 15, 20, 60, 240, 320, 400)
+
+
+def table_times(lib: str, tmp_path: Path) -> dict[tuple[int, str], tuple[float, float]]:
+    out = sta(SLEW_TABLE / "run.tcl", {"ST_LIB": str(SLEW_TABLE / lib),
+                                       "ST_SLEWS": " ".join(str(s) for s in TABLE_SLEWS)}, tmp_path)
+    return {(int(slew), rf): (float(setup), float(hold))
+            for slew, rf, setup, hold in re.findall(r"^TIME (\d+) (\w+) ([-\d.]+) ([-\d.]+)$",
+                                                    out, re.M)}
+
+
+def expected_times(lib: str) -> dict[tuple[int, str], tuple[float, float]]:
+    """The tables of a hand-written view at TABLE_SLEWS, interpolated and extrapolated linearly."""
+    arcs, _, _ = handoff_views.liberty_arcs((SLEW_TABLE / lib).read_text().split("\n"))
+    table = {(a.check, a.rf): a for a in arcs}
+    return {(s, rf): tuple(handoff_views.lookup(table[(c, rf)].index, table[(c, rf)].values, s)
+                           for c in ("setup", "hold"))
+            for s in TABLE_SLEWS for rf in ("rise", "fall")}
+
+
+def test_tables_follow_the_data_pin_transition(tmp_path):
+    found = table_times("table.lib", tmp_path)
+    expected = expected_times("table.lib")
+    assert set(found) == set(expected), found
+    for key, values in expected.items():
+        assert found[key] == pytest.approx(values, abs=0.01), (key, found[key], values)
+    # By hand: setup rise 47 + (55 - 47) * 20 / 40 at 60 ps, 70 + (95 - 70) * 80 / 160 at 240 ps,
+    # 95 + (95 - 70) * 80 / 160 beyond the last point (400 ps); hold fall 33 - 2 * 5 / 10 at 15 ps.
+    assert found[(60, "rise")][0] == pytest.approx(51.0, abs=0.01)
+    assert found[(240, "rise")][0] == pytest.approx(82.5, abs=0.01)
+    assert found[(400, "rise")][0] == pytest.approx(107.5, abs=0.01)
+    assert found[(15, "fall")][1] == pytest.approx(34.0, abs=0.01)
+
+
+def test_table_on_the_wrong_axis_is_seen_to_fail(tmp_path):
+    # Planted: the tables indexed by the clock's transition; the data pin's does not move them.
+    found = table_times("wrong_axis.lib", tmp_path)
+    expected = expected_times("wrong_axis.lib")
+    assert found and any(abs(found[k][0] - v[0]) > 1.0 for k, v in expected.items()), found
+
+
+# ---------------------------------------------------------------------------------------------
 # The small block: views against flat timing
 # ---------------------------------------------------------------------------------------------
 
@@ -112,8 +171,17 @@ def block(tmp_path_factory):
     assert handoff_views.main(["write", "--lib", str(out / "blk.lib"), "--figures",
                                str(out / "blk.figures.tsv"), "--early", str(out / "blk_early.lib"),
                                "--late", str(out / "blk_late.lib")]) == 0
+    # The planted pair: the same figures without the other transitions' rows.
+    figures = (out / "blk.figures.tsv").read_text()
+    assert "\ninput_slew\t" in figures, "no figures at other input transitions"
+    (out / "blk_scalar.figures.tsv").write_text(
+        "\n".join(l for l in figures.split("\n") if not l.startswith("input_slew\t")))
+    assert handoff_views.main(["write", "--lib", str(out / "blk.lib"), "--figures",
+                               str(out / "blk_scalar.figures.tsv"), "--early",
+                               str(out / "blk_scalar_early.lib"), "--late",
+                               str(out / "blk_scalar_late.lib")]) == 0
     slacks = {}
-    for kind in ("flat", "pair", "single"):
+    for kind in ("flat", "pair", "scalar_pair", "single"):
         text = sta(CASES / "block" / "time.tcl", dict(env, HV_KIND=kind), out)
         found = re.findall(r"^SLACK (\w+) ([-\d.]+|none) ([-\d.]+|none)$", text, re.M)
         assert len(found) == 3, text
@@ -142,6 +210,20 @@ def test_pair_matches_flat_timing(block):
     assert all(abs(v) <= TOLERANCE for v in found.values()), found
     # rin: a path delay that ignores the clock latency; no hold path (false).
     assert slacks["flat"][("rin", "setup")] is not None and slacks["flat"][("rin", "hold")] is None
+
+
+def test_pair_has_setup_and_hold_tables(block):
+    out, _ = block
+    arcs, _, _ = handoff_views.liberty_arcs((out / "blk_late.lib").read_text().split("\n"))
+    checks = [a for a in arcs if a.kind == "input"]
+    assert checks and all(a.index == [10.0, 20.0, 40.0, 80.0, 160.0, 320.0] for a in checks), checks
+
+
+def test_scalar_pair_is_seen_to_fail(block):
+    # Planted: the pair's setup and hold at the view's 20 ps alone, against the 120 ps edge.
+    _, slacks = block
+    found = differences(slacks, "scalar_pair")
+    assert any(v > TOLERANCE for v in found.values()), found
 
 
 def test_single_view_is_seen_to_fail(block):
@@ -174,7 +256,37 @@ def test_good_figures_write_a_pair(tmp_path):
     assert "library (blk_early)" in early and "library (blk_late)" in late
 
 
+def test_table_figures_write_a_pair_with_tables(tmp_path):
+    assert write("tables.tsv", tmp_path) == 0
+    early, late = (tmp_path / "e.lib").read_text(), (tmp_path / "l.lib").read_text()
+    assert handoff_views.check_pair(early, late) == []
+    assert "variable_1 : constrained_pin_transition;" in late
+    arcs, _, _ = handoff_views.liberty_arcs(late.split("\n"))
+    setup = {a.rf: a for a in arcs if a.check == "setup"}
+    assert setup["rise"].index == [10.0, 20.0, 40.0, 80.0, 160.0, 320.0]
+    # At the view's 20 ps the table is the derated figure measured there; at 160 ps the row's.
+    assert handoff_views.lookup(setup["rise"].index, setup["rise"].values, 20.0) == pytest.approx(22.13707)
+    assert handoff_views.lookup(setup["rise"].index, setup["rise"].values, 160.0) == pytest.approx(36.13707)
+    report = handoff_check.Report()
+    handoff_check.check_plain(PLANTED / "view.lib", tmp_path / "e.lib", tmp_path / "l.lib", report)
+    assert report.failed == 0, report.lines
+
+
+def test_table_below_the_plain_view_is_seen_to_fail(tmp_path):
+    # Planted: the setup table's value at the view's 20 ps below the plain view's figure.
+    assert write("tables.tsv", tmp_path) == 0
+    for name in ("e.lib", "l.lib"):
+        path = tmp_path / name
+        text = path.read_text()
+        assert text.count("22.13707") == 1
+        path.write_text(text.replace("22.13707", "10.00000"))
+    report = handoff_check.Report()
+    handoff_check.check_plain(PLANTED / "view.lib", tmp_path / "e.lib", tmp_path / "l.lib", report)
+    assert report.failed == 1 and "below the plain view's" in report.lines[-1], report.lines
+
+
 @pytest.mark.parametrize("name, message", [
+    ("tables_missing.tsv", "no figure at 160 ps"),
     ("plain_differs.tsv", "differs from the view's"),
     ("missing.tsv", "no figure"),
     ("extra.tsv", "arcs the view does not have"),

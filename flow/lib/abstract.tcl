@@ -73,6 +73,12 @@ foreach { block_cell block_early block_late } $block_pairs {
 }
 set view_slew_ps 20
 set_input_transition $view_slew_ps [all_inputs]
+# The input transitions (ps) at which flow/lib/handoff_view_figures.tcl
+# measures each input's setup and hold for the early and late views' tables:
+# from the view's own to the top's slowest data pins (146 to 280 ps at the
+# tiles' worst inputs in flat timing, up to 330 ps at any), the
+# ASAP7 libraries' default_max_transition (320 ps) at the end.
+set view_check_slews_ps { 10 20 40 80 160 320 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {

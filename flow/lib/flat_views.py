@@ -97,6 +97,10 @@ class LibPin:
     direction: str = ""
     setup: list[float] = field(default_factory=list)
     hold: list[float] = field(default_factory=list)
+    # The values of setup and hold tables (indexed by the pin's input transition, as the hand-off's
+    # early and late views write them).
+    setup_table: list[float] = field(default_factory=list)
+    hold_table: list[float] = field(default_factory=list)
     min_tree: list[float] = field(default_factory=list)
     max_tree: list[float] = field(default_factory=list)
     clk_to_q: int = 0
@@ -142,14 +146,17 @@ def parse_liberty(text: str) -> tuple[str, dict[str, LibPin], dict[str, str]]:
             timing_type = kind.group(1)
         if timing_depth >= 0 and re.match(r"values\(", stripped):
             values = re.findall(r"[-\d.]+", stripped.split("(", 1)[1])
-            pending.append(values[0] if len(values) == 1 else "table")
+            pending.append(values[0] if len(values) == 1 else values)
         depth += stripped.count("{") - stripped.count("}")
         if timing_depth >= 0 and depth <= timing_depth:
-            scalars = [float(v) for v in pending if v != "table"]
+            scalars = [float(v) for v in pending if isinstance(v, str)]
+            tables = [float(v) for values in pending if isinstance(values, list) for v in values]
             if timing_type == "setup_rising":
                 current.setup.extend(scalars)
+                current.setup_table.extend(tables)
             elif timing_type == "hold_rising":
                 current.hold.extend(scalars)
+                current.hold_table.extend(tables)
             elif timing_type == "min_clock_tree_path":
                 current.min_tree.extend(scalars)
             elif timing_type == "max_clock_tree_path":
@@ -384,6 +391,15 @@ def compare_top(corner: str, flat: Session, view: Session) -> list[Row]:
     return rows
 
 
+def outside(value: float, table: list[float]) -> float:
+    """How far VALUE lies outside the range of a table's values widened by a quarter of its span
+    on each side (0 within it): a transition at a pin beyond the table's last index (320 ps) is
+    extrapolated from its last two values."""
+    low, high = min(table), max(table)
+    margin = 0.25 * (high - low)
+    return max(0.0, low - margin - value, value - high - margin)
+
+
 def compare_tile(corner: str, flat: Session, view: Session, lib: dict[str, LibPin],
                  clock: tuple[float, float, float], name: str = "msm_tile",
                  kind: str = "tile_view") -> tuple[list[Row], float]:
@@ -429,6 +445,20 @@ def compare_tile(corner: str, flat: Session, view: Session, lib: dict[str, LibPi
                            ((a_min_r, s_min_r), (a_min_f, s_min_f)) if a is not None and s is not None]
                 if derived and hold.view_slack is not None:
                     frame = max(frame, abs(max(derived) - hold.view_req))
+            # A table's value depends on the pin's transition in the session: the requirement is
+            # the session's, and must lie within the table's values (the frame check).
+            if not lp.setup and lp.setup_table:
+                derived = [period + clk_early - u_setup - (a + s) for a, s in
+                           ((a_max_r, s_max_r), (a_max_f, s_max_f)) if a is not None and s is not None]
+                if derived and setup.view_slack is not None:
+                    setup.view_req = max(derived)
+                    frame = max(frame, outside(setup.view_req, lp.setup_table))
+            if not lp.hold and lp.hold_table:
+                derived = [(a - s) - clk_late - u_hold for a, s in
+                           ((a_min_r, s_min_r), (a_min_f, s_min_f)) if a is not None and s is not None]
+                if derived and hold.view_slack is not None:
+                    hold.view_req = max(derived)
+                    frame = max(frame, outside(hold.view_req, lp.hold_table))
             if setup.view_req is not None and setup.kinder is not None:
                 setup.flat_req = setup.view_req + setup.kinder
             if hold.view_req is not None and hold.kinder is not None:

@@ -17,7 +17,12 @@
 #   hold   late clock latency - early data delay from the pin + hold time
 #
 # (in the derated figure without the clock latency where the path end is a
-# path delay, as the SDC's path delays ignore the latency);
+# path delay, as the SDC's path delays ignore the latency). The derated
+# setup and hold figures are also measured at each input transition of
+# view_check_slews_ps (set by flow/lib/abstract.tcl; the input pins' own
+# transition, the clock ports' staying at view_slew_ps), from which
+# flow/lib/handoff_views.py writes tables indexed by the constrained pin's
+# transition;
 # and per output pin and transition, for each clock edge that launches its
 # paths, the latest and the earliest arrival from the edge at the clock port.
 # The data are launched at one input pin at a time by a virtual clock at time
@@ -26,7 +31,12 @@
 #
 # The file (times in ps, loads in fF, tab-separated):
 #   load    PIN the SDC's load at an output (pin and wire)
+#   view_slew SLEW  the input transition of the view and of the rows
+#                   'input' (ps)
 #   input   PIN RF CLOCK EDGE setup|hold derated plain
+#   input_slew PIN RF CLOCK EDGE setup|hold SLEW derated
+#                   (at each transition of view_check_slews_ps but the
+#                   view's own)
 #   output  PIN RF CLOCK EDGE late|early derated plain   (no port loads)
 #   output  PIN RF CLOCK EDGE late_sdc_load|early_sdc_load derated none
 #                                                        (the SDC's loads)
@@ -38,6 +48,10 @@ namespace eval view_figures {
   # {kind pin rf clock edge check} -> {phase value}
   variable figures [dict create]
   variable started [clock seconds]
+  # The view's input transition, and the transitions of the setup and hold
+  # tables (ps).
+  variable view_slew [expr { [info exists ::view_slew_ps] ? $::view_slew_ps : 20 }]
+  variable check_slews [expr { [info exists ::view_check_slews_ps] ? $::view_check_slews_ps : {} }]
 }
 
 proc view_figures::ps { seconds } {
@@ -62,6 +76,14 @@ proc view_figures::keep { key phase value } {
 }
 
 proc view_figures::measure { phase inputs outputs clocks } {
+  measure_inputs $phase $inputs
+  measure_outputs $phase "" $outputs $clocks
+}
+
+# The largest setup and hold margins of each input pin and transition
+# against each clock edge that captures its paths; PHASE names the figure
+# (derated, plain, or derated@SLEW at another input transition).
+proc view_figures::measure_inputs { phase inputs } {
   variable launch
   set launch_clock [get_clocks $launch]
   foreach port $inputs {
@@ -91,7 +113,7 @@ proc view_figures::measure { phase inputs outputs clocks } {
         # is left out. write_timing_model subtracts it, which made the view
         # of the resets kinder than flat timing by the latency (the plain
         # figure keeps its formula, to be checked against its value).
-        set ignored [expr { $phase eq "derated" && [$end is_path_delay] ? 0.0 : $latency }]
+        set ignored [expr { $phase ne "plain" && [$end is_path_delay] ? 0.0 : $latency }]
         if { [$end min_max] eq "max" } {
           set check setup
           set value [expr { $arrival - $ignored + $margin }]
@@ -104,7 +126,6 @@ proc view_figures::measure { phase inputs outputs clocks } {
       }
     }
   }
-  measure_outputs $phase "" $outputs $clocks
 }
 
 # Latest and earliest arrival at each output from each clock edge; SUFFIX
@@ -169,6 +190,18 @@ proc view_figures::run { } {
     suppress_msg 1010
   }
   measure derated $inputs $outputs $clocks
+  # The setup and hold margins at the other input transitions of the tables
+  # (the data inputs' transition; the clock ports keep the view's).
+  variable view_slew
+  variable check_slews
+  foreach slew $check_slews {
+    if { $slew == $view_slew } {
+      continue
+    }
+    set_input_transition $slew $inputs
+    measure_inputs derated@$slew $inputs
+  }
+  set_input_transition $view_slew $inputs
   unset_timing_derate
   measure plain $inputs $outputs $clocks
 
@@ -181,6 +214,8 @@ proc view_figures::run { } {
   foreach pin [lsort [array names loads]] {
     puts $fh [join [list load $pin [format %.5f $loads($pin)]] "\t"]
   }
+  variable view_slew
+  puts $fh [join [list view_slew $view_slew] "\t"]
   foreach key [lsort [dict keys $figures]] {
     set entry [dict get $figures $key]
     set values {}
@@ -189,6 +224,11 @@ proc view_figures::run { } {
     }
     puts $fh [join [concat $key $values] "\t"]
     incr count
+    foreach phase [lsort -dictionary [dict keys $entry derated@*]] {
+      set slew [lindex [split $phase @] 1]
+      puts $fh [join [concat input_slew [lrange $key 1 end] $slew [format %.5f [dict get $entry $phase]]] "\t"]
+      incr count
+    }
   }
   puts $fh "end"
   close $fh

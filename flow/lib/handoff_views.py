@@ -15,6 +15,11 @@ write_timing_model's view and those figures:
 
 Both carry the same setup and hold requirements with the derates (setup: late data, early clock;
 hold: early data, late clock) and write_timing_model's clock tree paths and output transitions.
+Where the figures have the requirements at several input transitions (rows 'input_slew', the
+transitions of view_check_slews_ps in flow/lib/abstract.tcl), each requirement is a table indexed by
+the constrained pin's transition (template msm_check_slew, variable_1 constrained_pin_transition;
+the related pin's, the clock's, stays at the view's own transition, view_slew_ps); its value at
+the view's transition is the derated figure measured there.
 A clock-to-output table keeps its load dependence and is moved by the difference between the
 figure and write_timing_model's own value there: with the SDC's load at the output (a 'load' figure),
 at the pin's capacitance plus that load, from the arrivals measured with the SDC's loads (the
@@ -24,7 +29,8 @@ resistance out); without, at the pin's capacitance, from the arrivals without po
 It stops (exit 1) when an arc of the view has no figure, when a plain figure differs from the
 view's value by more than the tolerance (then the two measured different things), when a figure
 names an arc that the view does not have, when a derated margin is smaller than its plain one, or
-when an earliest clock-to-output exceeds the latest. ``check`` reads an early and a late view
+when an earliest clock-to-output exceeds the latest, or when a requirement lacks a figure at one
+of the tables' transitions. ``check`` reads an early and a late view
 back and checks the pair (the same checks in both, the same cell and pins, early clock-to-output
 at most the late one, distinct library names).
 """
@@ -42,6 +48,10 @@ ROLES = ("early", "late")
 CHECK_TYPES = {"setup_rising": ("rise", "setup"), "setup_falling": ("fall", "setup"),
                "hold_rising": ("rise", "hold"), "hold_falling": ("fall", "hold")}
 OUTPUT_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
+# The template of the setup and hold tables, and the view's own input transition (ps,
+# view_slew_ps of flow/lib/abstract.tcl), at which a table equals the plain view's figure.
+CHECK_TEMPLATE = "msm_check_slew"
+VIEW_SLEW = 20.0
 
 
 class ViewError(Exception):
@@ -54,7 +64,9 @@ class ViewError(Exception):
 
 def read_figures(text: str, source: str = "figures") -> dict[tuple, tuple[float, float | None]]:
     """{(kind, pin, rf, clock, edge, check): (derated, plain)} from flow/lib/handoff_view_figures.tcl, and
-    {("load", pin): (load, None)} for the SDC's load at each output (fF)."""
+    {("load", pin): (load, None)} for the SDC's load at each output (fF),
+    {("input_slew", pin, rf, clock, edge, check, slew): (derated, None)} for the requirements at the
+    tables' other input transitions, and {("view_slew",): (slew, None)} (ps)."""
     figures = {}
     ended = False
     for number, line in enumerate(text.split("\n"), 1):
@@ -66,6 +78,18 @@ def read_figures(text: str, source: str = "figures") -> dict[tuple, tuple[float,
             ended = True
             continue
         words = line.split("\t")
+        if words[0] == "view_slew" and len(words) == 2:
+            try:
+                figures[("view_slew",)] = (float(words[1]), None)
+            except ValueError as error:
+                raise ViewError(f"{source}:{number}: a transition is not a number: {words[1]}") from error
+            continue
+        if words[0] == "input_slew" and len(words) == 8:
+            try:
+                figures[tuple(words[:6]) + (float(words[6]),)] = (float(words[7]), None)
+            except ValueError as error:
+                raise ViewError(f"{source}:{number}: not a number: {words[6:]}") from error
+            continue
         if words[0] == "load" and len(words) == 3:
             try:
                 figures[("load", words[1])] = (float(words[2]), None)
@@ -119,6 +143,7 @@ class Arc:
     check: str         # setup, hold (inputs); clock_to_output (outputs)
     rf: str
     line: int          # index of the values(...) line
+    header: int = -1   # index of the group's first line
     index: list[float] = field(default_factory=list)
     values: list[float] = field(default_factory=list)
     capacitance: float | None = None
@@ -135,6 +160,7 @@ def liberty_arcs(lines: list[str]) -> tuple[list[Arc], dict[str, float], str]:
     timing_type = None
     group = None
     index: list[float] = []
+    header = -1
     for number, line in enumerate(lines):
         s = line.strip()
         m = re.match(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)', s)
@@ -166,6 +192,7 @@ def liberty_arcs(lines: list[str]) -> tuple[list[Arc], dict[str, float], str]:
         if m:
             group = m.group(1)
             index = []
+            header = number
             continue
         if s.startswith("index_1("):
             index = numbers(s.split("(", 1)[1])
@@ -175,10 +202,11 @@ def liberty_arcs(lines: list[str]) -> tuple[list[Arc], dict[str, float], str]:
             if timing_type in CHECK_TYPES and group in ("rise_constraint", "fall_constraint"):
                 edge, check = CHECK_TYPES[timing_type]
                 arcs.append(Arc(pin, related, edge, "input", check, group.split("_")[0], number,
-                                index, values))
+                                header, index, values))
             elif timing_type in OUTPUT_TYPES and group in ("cell_rise", "cell_fall"):
                 arcs.append(Arc(pin, related, OUTPUT_TYPES[timing_type], "output",
-                                "clock_to_output", group.split("_")[1], number, index, values))
+                                "clock_to_output", group.split("_")[1], number, header, index,
+                                values))
             elif timing_type in CHECK_TYPES or timing_type in OUTPUT_TYPES:
                 if group not in ("rise_transition", "fall_transition"):
                     raise ViewError(f"line {number + 1}: group {group} in a {timing_type} arc")
@@ -195,6 +223,37 @@ def values_line(line: str, values: list[float]) -> str:
     return f'{indent}values("{",".join(f"{v:.5f}" for v in values)}");'
 
 
+def index_text(slews: list[float]) -> str:
+    return ", ".join(f"{s:.5f}" for s in slews)
+
+
+def check_template(slews: list[float]) -> str:
+    """The library-level template of the setup and hold tables."""
+    return (f"  lu_table_template({CHECK_TEMPLATE}) {{\n"
+            f"    variable_1 : constrained_pin_transition;\n"
+            f'    index_1("{index_text(slews)}");\n'
+            f"  }}")
+
+
+def slew_tables(figures: dict) -> tuple[list[float], dict[tuple, dict[float, float]]]:
+    """The tables' transitions and, per input arc key, its derated requirement at each of them
+    (the view's own transition from the 'input' row); empty without 'input_slew' rows."""
+    rows = {k: v[0] for k, v in figures.items() if k[0] == "input_slew"}
+    if not rows:
+        return [], {}
+    if ("view_slew",) not in figures:
+        raise ViewError("figures at several input transitions without the view's own (view_slew)")
+    view_slew = figures[("view_slew",)][0]
+    slews = sorted({k[6] for k in rows} | {view_slew})
+    tables: dict[tuple, dict[float, float]] = {}
+    for key, value in rows.items():
+        tables.setdefault(("input",) + key[1:6], {})[key[6]] = value
+    for key, table in tables.items():
+        if key in figures:
+            table[view_slew] = figures[key][0]
+    return slews, tables
+
+
 def write_views(lib_text: str, figures: dict, tolerance: float, source: str
                 ) -> tuple[dict[str, str], list[str]]:
     """The early and the late view's text, and a summary."""
@@ -203,8 +262,14 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
     if not arcs:
         raise ViewError("the view has no setup, hold or clock-to-output value")
     out = {role: list(lines) for role in ROLES}
-    used = set()
+    used = set(k for k in figures if k[0] in ("input_slew", "view_slew"))
     problems = []
+    slews, tables = slew_tables(figures)
+    extra_tables = sorted(set(tables) - {("input", a.pin, a.rf, a.clock, a.edge, a.check)
+                                         for a in arcs if a.kind == "input"})
+    if extra_tables:
+        problems.append(f"{len(extra_tables)} table(s) for arcs the view does not have, first "
+                        f"{' '.join(extra_tables[0])}")
     shifts = {"setup": [], "hold": [], "late": [], "early": []}
     for arc in arcs:
         where = f"{arc.pin} {arc.rf} ({arc.check} against {arc.clock} {arc.edge})"
@@ -225,8 +290,21 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
             if derated < plain - tolerance:
                 problems.append(f"{where}: derated {derated:.2f} below plain {plain:.2f}")
             shifts[arc.check].append(derated - view)
+            if not slews:
+                for role in ROLES:
+                    out[role][arc.line] = values_line(lines[arc.line], [derated])
+                continue
+            table = tables.get(key, {})
+            missing = [s for s in slews if s not in table]
+            if missing:
+                problems.append(f"{where}: no figure at {missing[0]:g} ps")
+                continue
+            indent = lines[arc.line][:len(lines[arc.line]) - len(lines[arc.line].lstrip())]
             for role in ROLES:
-                out[role][arc.line] = values_line(lines[arc.line], [derated])
+                out[role][arc.header] = re.sub(r"\(\s*scalar\s*\)", f"({CHECK_TEMPLATE})",
+                                               lines[arc.header])
+                out[role][arc.line] = (f'{indent}index_1("{index_text(slews)}");\n'
+                                       + values_line(lines[arc.line], [table[s] for s in slews]))
         else:
             keys = {role: ("output", arc.pin, arc.rf, arc.clock, arc.edge, role) for role in ROLES}
             missing = [k for k in keys.values() if k not in figures]
@@ -274,6 +352,13 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
                         f"{' '.join(extra[0])}")
     if problems:
         raise ViewError(f"{len(problems)} problem(s): " + "; ".join(problems[:6]))
+    if slews:
+        cell_line = next((i for i, line in enumerate(lines)
+                          if re.match(r'\s*cell\s*\(', line)), None)
+        if cell_line is None:
+            raise ViewError("no cell statement")
+        for role in ROLES:
+            out[role][cell_line] = check_template(slews) + "\n" + out[role][cell_line]
     texts = {}
     for role in ROLES:
         body = "\n".join(out[role])
@@ -331,7 +416,7 @@ def check_pair(early_text: str, late_text: str, tolerance: float = 0.01) -> list
         a, b = early[k], late[k]
         if a.kind == "input":
             checks += 1
-            if a.values != b.values:
+            if a.values != b.values or a.index != b.index:
                 faults.append(f"{k[0]} {k[3]} {k[4]}: {a.values} in the early view, {b.values} "
                               "in the late")
         else:
@@ -354,12 +439,45 @@ def strip_header(text: str) -> str:
     return text
 
 
+def as_scalars(text: str, view_slew: float = VIEW_SLEW) -> str:
+    """A view's text with its setup and hold tables (template CHECK_TEMPLATE) written as scalars,
+    their values at the view's own input transition, and without the template: as the view would
+    be with figures at that transition alone."""
+    lines = text.split("\n")
+    out: list[str] = []
+    skip_template = False
+    index: list[float] | None = None
+    for line in lines:
+        s = line.strip()
+        if re.match(rf"lu_table_template\(\s*{CHECK_TEMPLATE}\s*\)", s):
+            skip_template = True
+        if skip_template:
+            if s == "}":
+                skip_template = False
+            continue
+        if re.match(rf"(rise|fall)_constraint\(\s*{CHECK_TEMPLATE}\s*\)", s):
+            out.append(line.replace(f"({CHECK_TEMPLATE})", "(scalar)"))
+            index = []
+            continue
+        if index is not None and s.startswith("index_1("):
+            index = numbers(s.split("(", 1)[1])
+            continue
+        if index is not None and s.startswith("values("):
+            values = numbers(s.split("(", 1)[1])
+            out.append(values_line(line, [lookup(index, values, view_slew)]))
+            index = None
+            continue
+        out.append(line)
+    return "\n".join(out)
+
+
 def check_plain_pair(plain_text: str, early_text: str, late_text: str,
                      tolerance: float = 0.01) -> list[str]:
     """Faults of an early and late view pair against the plain view kept beside it (empty when the
     pair was written from that plain view): every line equal but the library statement and the
     values of the check and clock-to-output arcs, and each setup and hold value of the pair at
-    least the plain view's (the derates only add margin)."""
+    least the plain view's (the derates only add margin); a setup or hold table of the pair at its
+    value at the view's own input transition (as_scalars)."""
     faults = []
     plain_lines = plain_text.split("\n")
     try:
@@ -368,7 +486,7 @@ def check_plain_pair(plain_text: str, early_text: str, late_text: str,
         return [f"the plain view: {error}"]
     moved = {arc.line: arc for arc in plain_arcs}
     for role, text in (("early", early_text), ("late", late_text)):
-        lines = strip_header(text).split("\n")
+        lines = as_scalars(strip_header(text)).split("\n")
         if len(lines) != len(plain_lines):
             faults.append(f"the {role} view has {len(lines)} lines, the plain view {len(plain_lines)}")
             continue

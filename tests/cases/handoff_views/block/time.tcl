@@ -1,6 +1,7 @@
 # The level above the small block, timed one way (HV_KIND): flat (the block's netlist),
 # pair (the early view with -min, the late view with -max, the block's cell without cell
-# delay derates) or single (write_timing_model's view alone, as before). Prints one line
+# delay derates), scalar_pair (the same from the figures at the view's 20 ps alone) or single
+# (write_timing_model's view alone, as before). Prints one line
 # per port: 'SLACK port setup hold' (ps; 'none' where a port has no path of the check). Settings from the environment: HV_KIND, HV_LIBS,
 # HV_CASE, HV_OUT.
 set kind $::env(HV_KIND)
@@ -15,6 +16,10 @@ switch -- $kind {
     read_liberty -min $::env(HV_OUT)/blk_early.lib
     read_liberty -max $::env(HV_OUT)/blk_late.lib
   }
+  scalar_pair {
+    read_liberty -min $::env(HV_OUT)/blk_scalar_early.lib
+    read_liberty -max $::env(HV_OUT)/blk_scalar_late.lib
+  }
   single {
     read_liberty $::env(HV_OUT)/blk.lib
   }
@@ -25,7 +30,7 @@ switch -- $kind {
 read_verilog $::env(HV_CASE)/top.v
 link_design top
 read_sdc $::env(HV_CASE)/top.sdc
-if { $kind eq "pair" } {
+if { $kind in { pair scalar_pair } } {
   set cells [get_lib_cells */blk]
   set_timing_derate -early -cell_delay 1.0 $cells
   set_timing_derate -late -cell_delay 1.0 $cells

@@ -4,7 +4,10 @@ set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
 set_input_delay -clock clk 150 [get_ports {din rin}]
 set_output_delay -clock clk 150 [get_ports dout]
-set_input_transition 20 [all_inputs]
+# The block's data inputs at a transition between two of the tables' points (80 and 160 ps),
+# its clock at the view's own.
+set_input_transition 20 [get_ports clk]
+set_input_transition 120 [get_ports {din rin}]
 set_load 4 [get_ports dout]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
