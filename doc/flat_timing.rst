@@ -361,7 +361,8 @@ view was up to 39.1 ps kinder; its outputs' setup is within 5.0 ps at SS. What r
   OpenSTA session that loads the design as the ``tile_pair`` session of the run of 4744ce5,
   ``report_checks -fields slew``, not committed). A slower edge lengthens the first stage behind
   the pin; the views' scalar checks cannot follow it. That this is the whole remainder is likely,
-  not shown: no run measured the pair at those slews.
+  not shown: no run measured the pair at those slews. The subsection Setup and hold over the input
+  transition below measures them so.
 * The late clock-to-output at outputs with a large load in the top: ``u_tile5/scan_out[1]``
   drives 22.2 fF at FF and its latest arrival is 12.6 ps earlier than flat timing's (5.0 ps at
   SS), where ``acc_valid`` (10.3 fF) and ``psum_data[8]`` (18.7 fF) are within 1.8 ps (the same
@@ -372,6 +373,47 @@ view was up to 39.1 ps kinder; its outputs' setup is within 5.0 ps at SS. What r
   FF).
 * The plain view stays what it was (the top's flow and sign-off read it); its judgment is kept in
   the report beside the pair's and still fails by the 5 ps rule.
+
+Setup and hold over the input transition
+----------------------------------------
+
+Both pairs' setup and hold requirements are now tables over the input pin's transition, measured
+in the view session at 10, 20, 40, 80, 160 and 320 ps with the clock pins at 20 ps (Surat-MSM
+hand-off views, section Liberty views). ``make flat-views`` at commit 5a25c07 (2026-12-23
+18:34 UTC, ``runs/flat/views.txt``; ``make handoff`` with the content of that commit first, on the
+clean build of commit c49160a, 910 s, every check passed; the figures took 56 to 59 s of each
+tile view session and 115 to 119 s of each top view session) against the run of 7fda1bf on the
+same build (scalars measured at 20 ps), the largest view minus flat slack (ps, positive: the view
+is kinder):
+
+==========================  ==================  ==================
+pair and check              SS before / after   FF before / after
+==========================  ==================  ==================
+tile pair, setup            36.4 / 5.0          22.4 / 12.6
+tile pair, hold             3.7 / 3.7           3.3 / 3.3
+top pair, setup             28.0 / 4.7          19.2 / 10.6
+top pair, hold              10.2 / 16.4         5.8 / 7.0
+==========================  ==================  ==================
+
+The tile's inputs now follow flat timing: at SS every input group's setup is within 3.2 ps
+(``op_*`` 3.2, ``cfg_parity`` 3.1, ``rd_data`` 3.1, ``scan_in`` 3.1, ``stall`` 2.6 ps; 36.4,
+32.0, 21.4, 28.4 and 20.2 before) and hold within 3.0 ps; at FF setup within 3.2 ps. The tile
+pair's largest are now its outputs' clock-to-output at ``u_tile5/scan_out[1]`` (5.0 ps at SS,
+12.6 ps at FF), whose table is exact at the tile SDC's 5 fF while the top loads it with 22.2 fF
+(above). Pins of the tile pair kinder by more than 5 ps: none at SS, 4 at FF (900 and 764
+before, all inputs' setup). The top's ``scan_in`` setup, which followed the tile's inputs, is
+4.1 ps at SS (28.0 before); its largest setup is ``scan_out[11]`` (4.7 ps at SS, 10.6 ps at FF,
+the tile's clock-to-output again).
+
+The top's hold at its own inputs became kinder: ``grid_dr_ready`` 16.4 ps at SS (10.2 before),
+``scan_in[13]`` 11.7 ps (5.3 before), ``grid_ld_data[0]`` 7.0 ps at FF; ports of the top kinder by
+more than 5 ps: 25 for hold and none for setup at SS, 7 and 4 at FF (45, 37, 5 and 9 before).
+The cause is not established: at the level above the hand-off SDC's ``BUFx2`` drives the ports
+(78.7 ps at ``grid_ld_data[28]``, above), close to a measured point of the tables (80 ps), so
+linear interpolation alone is an unlikely cause; no run has yet compared the transition at
+``grid_dr_ready`` in the ``top_view`` session with flat timing's, nor the hold table there. The outputs' clock-to-output does not follow the clock pin's transition, nor the
+setup and hold the related pin's (the tile's clock pins see 17 to 199 ps in the top): both are
+open.
 
 Method
 ------

@@ -236,7 +236,11 @@ What the views carry, in ps, at the corner of the file:
   (5% on cells and wires, 10% on the memories), the largest over the pin's paths. Where the SDC
   times the path as a path delay that ignores the clock latency (the resets ``rst_n`` and
   ``apb_presetn``: ``set_max_delay -ignore_clock_latency``), the latency is left out, as the
-  chip's session does with the same exception;
+  chip's session does with the same exception. Each requirement is a table over the input pin's
+  own transition (template ``msm_check_slew``, ``variable_1 : constrained_pin_transition``,
+  points 10, 20, 40, 80, 160 and 320 ps), measured at each point; the clock pin's transition
+  stays at the 20 ps of the view session. OpenSTA interpolates linearly between the points and
+  extrapolates beyond them (``tests/cases/handoff_views/slew_table``);
 * clock-to-output (``rising_edge``) of each output: in the early view the earliest arrival from
   the clock edge at the clock port, in the late view the latest, both with the derates, as a table
   over the load at the pin. The table equals the arrival measured with the hand-off SDC's load
@@ -251,15 +255,21 @@ How they are made: in each corner's session of ``flow/lib/abstract.tcl``, after
 derates, and without them, the way ``write_timing_model`` measures (output delays and port loads
 set aside, the data launched at one input pin at a time by a clock that no exception names,
 margin = data delay, less the capturing clock's latency, plus the check's own time); and the
-outputs' arrivals once more with the SDC's loads and derates. ``flow/lib/handoff_views.py`` then
+outputs' arrivals once more with the SDC's loads and derates. With the derates it then measures the
+inputs' setup and hold again at each other transition of the tables (``view_check_slews_ps`` of
+``flow/lib/abstract.tcl``), set on every data input while the clock ports keep 20 ps (rows
+``input_slew`` of the figures file). ``flow/lib/handoff_views.py`` then
 writes the two files from ``write_timing_model``'s view: it requires every figure without derates
 to equal the view's value within 0.01 ps (on the release 1.0 build the largest difference was
 0.0002 ps), a figure for every arc and an arc for every figure, derated margins no smaller than
-plain ones, and no earliest clock-to-output after the latest; it replaces each setup and hold
-value, and moves each clock-to-output table to the figure at the SDC's load. A small block of
-ASAP7 cells timed flat and with its pair at the level above (``tests/cases/handoff_views/block``)
-gives the same slacks at every port; with ``write_timing_model``'s view alone it was up to 57.8 ps
-kinder (at the input timed as a path delay).
+plain ones, no earliest clock-to-output after the latest, and a figure at every transition of
+the tables; it replaces each setup and hold value by its table (whose value at 20 ps is the
+derated figure measured there), and moves each clock-to-output table to the figure at the SDC's
+load. A small block of ASAP7 cells timed flat and with its pair at the level above
+(``tests/cases/handoff_views/block``), whose data inputs that level drives with a 120 ps edge,
+gives the same slacks at every port (within 0.01 ps); with scalar checks measured at 20 ps the
+pair was 19.9 ps kinder for setup at the data input, and ``write_timing_model``'s view alone up to
+72.5 ps kinder (at the input timed as a path delay).
 
 On the release 1.0 build (``make handoff`` at commit 85aabd7, 475 s; each top view session took
 26 to 27 s longer for the figures; every check passed) the views move the top's values, against
@@ -286,7 +296,8 @@ to the flow's, byte for byte), the tile hands off ``msm_tile_CORNER_early.lib`` 
 ``msm_tile_early``) and ``msm_tile_CORNER_late.lib`` (``msm_tile_late``), made as the top's pair
 above: in the session of the tile's plain view of the corner, after ``write_timing_model``,
 ``flow/lib/handoff_view_figures.tcl`` measures every arc with the tile's SDC derates (5% on cells
-and wires) and without, and ``flow/lib/handoff_views.py`` writes the pair from the plain view. The
+and wires) and without, and the inputs' setup and hold at the tables' transitions, and
+``flow/lib/handoff_views.py`` writes the pair from the plain view. The
 clock-to-output tables are set at the tile SDC's load (5 fF at every output). A level above reads
 them as the chip reads the top's: ``read_liberty -min`` the early view, ``-max`` the late view, and
 no cell delay derates on the tile's cells.
@@ -313,6 +324,14 @@ FF +9.4 to +10.1, +9.7 to +10.4, -5.3 to -6.4 and -13.2 to -15.0 ps. The latest 
 falls because the top's SDC no longer derates the tile's arcs by 5% as a whole: the late view
 carries the tile's own derates, and sets its tables at the SDC's load rather than at
 ``write_timing_model``'s lumped load.
+
+With the setup and hold tables (``make handoff`` with the content of commit 5a25c07, before that
+commit was made, on the clean build of commit c49160a; 910 s, every check passed; the figures took 56 to 59 s
+of each tile view session and 115 to 119 s of each top view session, against 16 to 18 s and 26
+to 27 s before) the values at 20 ps are those above. Over the tables' range the tile's setup
+requirements rise with a slower input edge and its hold requirements fall: at SS at
+``op_valid`` (rising data edge) the hold table runs from 129.7 ps at 10 ps to 98.5 ps at 320 ps
+and the setup table from 71.7 ps to 106.3 ps.
 
 Checks
 ======
@@ -407,15 +426,16 @@ Limits
 * One RC corner (the kit's rules hold one model).
 * The memories have typical views only and no layout in the kit; the chip brings both.
 * The tile's plain views do not carry on-chip variation or the earliest clock-to-output (above);
-  its early and late views, and the top's, which are measured with them, do. Both pairs are
-  measured with a 20 ps transition at every input: at SS the tile's inputs in the top see 146 to
-  280 ps at the pin where the pair is kindest in each input group (``u_tile6/op_off[20]``:
-  280 ps; an OpenSTA session
-  loaded as the ``tile_pair`` session of the run of 4744ce5, ``report_checks -fields slew``, not
-  committed), and its setup
-  times there remain up to 36.4 ps kinder than flat timing at SS, which the top's ``scan_in``
-  setup inherits (28.0 ps). The level above times those paths with the margins that the
-  comparison gives, or with the block's netlist and parasitics.
+  its early and late views, and the top's, which are measured with them, do. Both pairs' setup
+  and hold are tables over the input pin's transition (10 to 320 ps) with the clock pin's at the
+  20 ps of the view session: the setup and hold against the clock pin's transition (17 to 199 ps
+  at the tiles' clock pins in the top) and the clock-to-output against it are not measured. In
+  ``make flat-views`` at commit 5a25c07 (Flat timing across the hierarchy, section Setup and hold
+  over the input transition) the tile's pair is within 5.0 ps of flat timing at SS (its inputs'
+  setup within 3.2 ps, 36.4 ps before) and 12.6 ps at FF (the clock-to-output at a 22.2 fF load,
+  below); the top's pair within 4.7 ps for setup at SS (28.0 ps before) and 10.6 ps at FF, while
+  its hold at its own inputs became kinder, 16.4 ps at ``grid_dr_ready`` at SS (10.2 ps before),
+  for a cause not yet established.
 * The top's clock-to-output tables are exact at the hand-off SDC's load (5 fF); at other loads
   their slope is the driver's at the lumped load, which takes no account of the output wire's
   resistance. Output transitions and the clock tree paths are ``write_timing_model``'s, without
