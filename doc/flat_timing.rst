@@ -411,7 +411,10 @@ more than 5 ps: 25 for hold and none for setup at SS, 7 and 4 at FF (45, 37, 5 a
 The cause is not established: at the level above the hand-off SDC's ``BUFx2`` drives the ports
 (78.7 ps at ``grid_ld_data[28]``, above), close to a measured point of the tables (80 ps), so
 linear interpolation alone is an unlikely cause; no run has yet compared the transition at
-``grid_dr_ready`` in the ``top_view`` session with flat timing's, nor the hold table there. The outputs' clock-to-output does not follow the clock pin's transition, nor the
+``grid_dr_ready`` in the ``top_view`` session with flat timing's. The top's late view at SS
+(the hand-off of that run) lowers the pin's hold from 314.3 ps at 20 ps to 307.5 ps at 80 ps
+(falling data edge; 328.5 to 324.0 ps rising), about the 6.2 ps by which the pin became kinder:
+flat timing's hold there does not fall with the edge as the view session's does. The outputs' clock-to-output does not follow the clock pin's transition, nor the
 setup and hold the related pin's (the tile's clock pins see 17 to 199 ps in the top): both are
 open.
 
