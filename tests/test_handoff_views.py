@@ -207,7 +207,10 @@ def differences(slacks: dict, kind: str) -> dict[tuple[str, str], float]:
 def test_pair_matches_flat_timing(block):
     _, slacks = block
     found = differences(slacks, "pair")
-    assert all(abs(v) <= TOLERANCE for v in found.values()), found
+    # Setup follows the input transition; hold keeps its largest requirement over the
+    # transitions (handoff_views.py), so at the 120 ps edge it may only be pessimistic.
+    assert all(abs(v) <= TOLERANCE for (port, check), v in found.items() if check == "setup"), found
+    assert all(v <= TOLERANCE for (port, check), v in found.items() if check == "hold"), found
     # rin: a path delay that ignores the clock latency; no hold path (false).
     assert slacks["flat"][("rin", "setup")] is not None and slacks["flat"][("rin", "hold")] is None
 
@@ -217,6 +220,18 @@ def test_pair_has_setup_and_hold_tables(block):
     arcs, _, _ = handoff_views.liberty_arcs((out / "blk_late.lib").read_text().split("\n"))
     checks = [a for a in arcs if a.kind == "input"]
     assert checks and all(a.index == [10.0, 20.0, 40.0, 80.0, 160.0, 320.0] for a in checks), checks
+
+
+def test_pair_hold_tables_keep_the_largest_requirement(block):
+    # Hold takes no credit for a slower edge: every entry of a hold table is the table's
+    # largest figure, and the block's figures do fall with the edge (so the test can fail).
+    out, _ = block
+    arcs, _, _ = handoff_views.liberty_arcs((out / "blk_late.lib").read_text().split("\n"))
+    holds = [a for a in arcs if a.kind == "input" and a.check == "hold"]
+    assert holds and all(len(set(a.values)) == 1 for a in holds), holds
+    _, tables = handoff_views.slew_tables(handoff_views.read_figures((out / "blk.figures.tsv").read_text()))
+    measured = [t for key, t in tables.items() if key[5] == "hold"]
+    assert any(len(set(round(v, 3) for v in t.values())) > 1 for t in measured), measured
 
 
 def test_scalar_pair_is_seen_to_fail(block):

@@ -300,11 +300,19 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
                 problems.append(f"{where}: no figure at {missing[0]:g} ps")
                 continue
             indent = lines[arc.line][:len(lines[arc.line]) - len(lines[arc.line].lstrip())]
+            row = [table[s] for s in slews]
+            if arc.check == "hold":
+                # Hold keeps its largest requirement over the measured transitions at
+                # every transition. A slower edge delays the early data and lowers the
+                # measured hold requirement, but at the top's grid_dr_ready flat timing
+                # did not fall with it (the table made the view 6.2 ps kinder there at
+                # SS, make flat-views at 5a25c07), so the view takes no such credit.
+                row = [max(row)] * len(row)
             for role in ROLES:
                 out[role][arc.header] = re.sub(r"\(\s*scalar\s*\)", f"({CHECK_TEMPLATE})",
                                                lines[arc.header])
                 out[role][arc.line] = (f'{indent}index_1("{index_text(slews)}");\n'
-                                       + values_line(lines[arc.line], [table[s] for s in slews]))
+                                       + values_line(lines[arc.line], row))
         else:
             keys = {role: ("output", arc.pin, arc.rf, arc.clock, arc.edge, role) for role in ROLES}
             missing = [k for k in keys.values() if k not in figures]
