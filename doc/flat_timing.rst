@@ -414,9 +414,31 @@ linear interpolation alone is an unlikely cause; no run has yet compared the tra
 ``grid_dr_ready`` in the ``top_view`` session with flat timing's. The top's late view at SS
 (the hand-off of that run) lowers the pin's hold from 314.3 ps at 20 ps to 307.5 ps at 80 ps
 (falling data edge; 328.5 to 324.0 ps rising), about the 6.2 ps by which the pin became kinder:
-flat timing's hold there does not fall with the edge as the view session's does. The outputs' clock-to-output does not follow the clock pin's transition, nor the
-setup and hold the related pin's (the tile's clock pins see 17 to 199 ps in the top): both are
-open.
+flat timing's hold there does not fall with the edge as the view session's does.
+
+Since commit 96aaff8 each hold table carries its largest measured requirement at every point, so
+that a slower edge takes no credit for hold; setup keeps its table. ``make flat-views`` at
+96aaff8 (2026-12-23 19:00 UTC, ``runs/flat/views.txt``; ``make handoff`` at that commit first,
+on the same build, 773 s on 15 cores, every check passed), largest view minus flat slack (ps) and
+the number of pins or ports kinder by more than 5 ps:
+
+==========================  ======================  ======================
+pair and check              SS (pins over 5 ps)     FF (pins over 5 ps)
+==========================  ======================  ======================
+tile pair, setup            5.0 (0)                 12.6 (4)
+tile pair, hold             3.7 (0)                 3.3 (0)
+top pair, setup             4.7 (0)                 10.6 (4)
+top pair, hold              9.2 (1)                 5.4 (5)
+==========================  ======================  ======================
+
+The top's hold at ``grid_dr_ready`` is 9.2 ps kinder at SS (5.4 ps at FF); with scalars measured
+at 20 ps it was 10.2 ps, so most of it has a cause other than the input transition, not yet
+established. The tile pair's hold is at most 33.6 ps pessimistic (``u_tile4/op_off[3]``, SS),
+and the top's 24.1 ps (``scan_in[9]``). The remaining setup figures are the tile's
+clock-to-output at ``scan_out`` under the top's 22.2 fF load.
+
+The outputs' clock-to-output does not follow the clock pin's transition, nor the setup and hold
+the related pin's (the tile's clock pins see 17 to 199 ps in the top): both are open.
 
 Method
 ------

@@ -238,7 +238,10 @@ What the views carry, in ps, at the corner of the file:
   ``apb_presetn``: ``set_max_delay -ignore_clock_latency``), the latency is left out, as the
   chip's session does with the same exception. Each requirement is a table over the input pin's
   own transition (template ``msm_check_slew``, ``variable_1 : constrained_pin_transition``,
-  points 10, 20, 40, 80, 160 and 320 ps), measured at each point; the clock pin's transition
+  points 10, 20, 40, 80, 160 and 320 ps), measured at each point; a hold table then carries its
+  largest measured requirement at every point, so that a slower edge takes no credit for hold
+  (with the falling table the top's view was 6.2 ps kinder than flat timing at
+  ``grid_dr_ready``, whose flat hold does not fall with the edge). The clock pin's transition
   stays at the 20 ps of the view session. OpenSTA interpolates linearly between the points and
   extrapolates beyond them (``tests/cases/handoff_views/slew_table``);
 * clock-to-output (``rising_edge``) of each output: in the early view the earliest arrival from
@@ -263,12 +266,13 @@ writes the two files from ``write_timing_model``'s view: it requires every figur
 to equal the view's value within 0.01 ps (on the release 1.0 build the largest difference was
 0.0002 ps), a figure for every arc and an arc for every figure, derated margins no smaller than
 plain ones, no earliest clock-to-output after the latest, and a figure at every transition of
-the tables; it replaces each setup and hold value by its table (whose value at 20 ps is the
-derated figure measured there), and moves each clock-to-output table to the figure at the SDC's
-load. A small block of ASAP7 cells timed flat and with its pair at the level above
+the tables; it replaces each setup value by its table (whose value at 20 ps is the derated
+figure measured there) and each hold value by a table of its largest figure, and moves each
+clock-to-output table to the figure at the SDC's load. A small block of ASAP7 cells timed flat and with its pair at the level above
 (``tests/cases/handoff_views/block``), whose data inputs that level drives with a 120 ps edge,
-gives the same slacks at every port (within 0.01 ps); with scalar checks measured at 20 ps the
-pair was 19.9 ps kinder for setup at the data input, and ``write_timing_model``'s view alone up to
+gives the same setup slacks at every port (within 0.01 ps) and hold slacks no kinder (the hold
+table's largest figure; before that change the same within 0.01 ps); with scalar checks measured
+at 20 ps the pair was 19.9 ps kinder for setup at the data input, and ``write_timing_model``'s view alone up to
 72.5 ps kinder (at the input timed as a path delay).
 
 On the release 1.0 build (``make handoff`` at commit 85aabd7, 475 s; each top view session took
@@ -430,12 +434,11 @@ Limits
   and hold are tables over the input pin's transition (10 to 320 ps) with the clock pin's at the
   20 ps of the view session: the setup and hold against the clock pin's transition (17 to 199 ps
   at the tiles' clock pins in the top) and the clock-to-output against it are not measured. In
-  ``make flat-views`` at commit 5a25c07 (Flat timing across the hierarchy, section Setup and hold
-  over the input transition) the tile's pair is within 5.0 ps of flat timing at SS (its inputs'
-  setup within 3.2 ps, 36.4 ps before) and 12.6 ps at FF (the clock-to-output at a 22.2 fF load,
-  below); the top's pair within 4.7 ps for setup at SS (28.0 ps before) and 10.6 ps at FF, while
-  its hold at its own inputs became kinder, 16.4 ps at ``grid_dr_ready`` at SS (10.2 ps before),
-  for a cause not yet established.
+  ``make flat-views`` at commit 96aaff8 (Flat timing across the hierarchy, section Setup and hold
+  over the input transition) the tile's pair is within 5.0 ps of flat timing at SS and 12.6 ps
+  at FF (the clock-to-output at a 22.2 fF load, below); the top's pair within 4.7 ps for setup
+  and 9.2 ps for hold at SS (``grid_dr_ready``, for a cause not yet established; 10.2 ps with
+  scalars at 20 ps), 10.6 and 5.4 ps at FF.
 * The top's clock-to-output tables are exact at the hand-off SDC's load (5 fF); at other loads
   their slope is the driver's at the lumped load, which takes no account of the output wire's
   resistance. Output transitions and the clock tree paths are ``write_timing_model``'s, without

@@ -89,3 +89,4 @@ surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,7fda1bf,2026-12-23,records/025-cle
 both,flat,11.7,,8.1,,,,,7fda1bf,2026-12-23,records/025-clean-signoff-one-run.rst,"PASS; make signoff printed 'signoff: all items passed in 9630 s'"
 msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,7fda1bf,2026-12-23,records/026-release-bars-handoff-pairs.rst,"--release on the build of c49160a: SIGNOFF PASS (27 checks)"
 surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,7fda1bf,2026-12-23,records/026-release-bars-handoff-pairs.rst,"--release on the build of c49160a: SIGNOFF PASS (29 checks); make handoff with early/late views: every check passed"
+both,flat,,,,,,,,96aaff8,2026-12-23,records/027-handoff-transition-tables.rst,"make handoff: every check passed (773 s); views vs flat at SS: top pair 4.7/9.2 ps, tile pair 5.0/3.7 ps (setup/hold); flat-views still fails its 5 ps rule"

@@ -86,4 +86,5 @@ Records
 024    Release 1.0: --release SIGNOFF PASS at both levels; hand-off after a view script fix
 025    Clean make signoff of c49160a: every item passed in one run (9630 s), figures as 023
 026    Release bars on the build of c49160a; hand-off with early and late views of both levels
+027    Hand-off views with setup tables over the input transition; release 1.1
 =====  ==========================================================================================

@@ -11,7 +11,7 @@ hardened in ASAP7 at 943 ps (SS, 0.63 V, 100 C) as eight identical tiles (`msm_t
 ![top level after the final stage](runs/surat_msm/final.png)
 
 *Top level, 416.88 x 278.10 um, after the final stage of the clean-checkout `make signoff` of
-commit 89a2cc2: tiles in two rows of four (lower R0, upper MX), the spine with the 16
+commit c49160a (the same picture as that of 89a2cc2's run): tiles in two rows of four (lower R0, upper MX), the spine with the 16
 register-file macros beside their tiles, the queue RAM in the west column, the keep-out (green) at
 (0.6 W, 0.4 H).*
 
@@ -19,14 +19,15 @@ register-file macros beside their tiles, the queue RAM in the west column, the k
 
 **Both levels are SIGNOFF PASS, and the project's own flat timing, physical checks, scan flushes
 and four-state simulation pass.** Every figure below comes from one `make signoff` of commit
-89a2cc2 in a clean clone with an empty build folder, 8 threads, on 2026-12-23 (143 min; run
-record 023); its excerpts under `runs/` are committed as that run wrote them. That run's last
-step, the four-state simulation, stopped because the machine's Python had no pytest; after
-installing it the step passed on the same build (`make test-fourstate`), so the target did not
-print its pass line in one go. **Release 1.0 is commit cda9bec** (`doc/release.rst`, run record
-024): on that build `signoff run --release` gives SIGNOFF PASS at both levels and `make handoff`
-builds every view of both levels with all its checks passing. "Sign-off" is
-the project's `signoff` command; only SIGNOFF PASS is signed off.
+c49160a in a clean clone with an empty build folder, 8 threads, on 2026-12-23 (9630 s; run record
+025), which ended `signoff: all items passed`; its excerpts under `runs/` are committed as that
+run wrote them (commit 7fda1bf). The build repeated that of commit 89a2cc2 (record 023) figure for
+figure. On the same build `signoff run --release` gives SIGNOFF PASS at both levels and `make
+handoff` builds every view of both levels with all its checks passing: **release 1.1 is commit
+96aaff8** (`doc/release.rst`, run records 026 and 027). The commits after c49160a change only
+the hand-off views' scripts, tests, the reports' commit label, documents and excerpts, none of
+them an input of a flow stage. "Sign-off" is the project's `signoff` command; only SIGNOFF PASS
+is signed off.
 
 | target (requirements) | limit | measured | where from | state |
 |---|---|---|---|---|
@@ -62,7 +63,7 @@ the project's `signoff` command; only SIGNOFF PASS is signed off.
 **RTL**: frozen at commit 7568dc7, with one change after the freeze (design review table, row
 F-1): the grid port's origin registers take the core reset, found by the four-state simulation.
 
-Closed in this round (each in `doc/implementation.rst` unless named; run records 021 to 023):
+Closed in this round (each in `doc/implementation.rst` unless named; run records 021 to 027):
 
 * **Top static drop 1.80% -> 0.89%.** The drop was via-limited: M5 at 2.7 um in the top's grid
   and M5/M6 at half pitch over the macros double the cuts down to the M1/M2 rails.
@@ -75,31 +76,33 @@ Closed in this round (each in `doc/implementation.rst` unless named; run records
 * **Top signal slew 339 ps -> passes.** The ECO's repair_design times nets on the global router's
   estimate and the round reroutes every net; the slew margin is 25%, and the ECO's excerpt counts
   slew and capacitance misses on extracted wires.
+* **`make signoff` in one run**: the clean run of c49160a printed `signoff: all items passed in
+  9630 s` (record 025). The target now checks for pytest, Icarus Verilog and `signoff` before it
+  starts; the run of record 023 had stopped at its last step for want of pytest.
+* **Hand-off views with derates, an earliest clock-to-output and setup over the input
+  transition**: both levels get an early and a late Liberty view per corner (Surat-MSM hand-off
+  views); the top's is within 4.7 ps of flat timing for setup and 9.2 ps for hold at SS, where
+  `write_timing_model`'s single view was 87.2 ps and 260.8 ps kinder.
 * `signoff/pending` is empty.
 
 Open:
 
-* **`make signoff` did not print its pass line in one run**: pytest was missing on the machine
-  (record 023); every item passed, the four-state step after pytest was installed.
 * **The top's closure margins are small**: setup +11.0 ps at SS and hold +8.1 ps at FF at
   sign-off, after an ECO of 2,671 cells that reroutes every signal net. The record of the
   7-thread clean run (020) showed that the top's tree and ECO are sensitive to placement.
-* **The Liberty views are kinder than flat timing** (`runs/flat/views.txt`; Flat timing across the
-  hierarchy, section Views against flat timing): the missing derates and the single
-  clock-to-output come from OpenSTA's `write_timing_model`. The tile's plain views keep them (the
-  top was built with them; the top's ECO allows for them by its tile derate). The hand-off now
-  gives both levels an early and a late view per corner with the derates (Surat-MSM hand-off
-  views, sections The top's early and late views and The tile's early and late views), to be read
-  with `read_liberty -min` and `-max`, and measures the top's with the tile's. `make flat-views`
-  at commit 4744ce5 on the release 1.0 hand-off failed by its 5 ps rule at the pair's inputs'
-  setup, measured at a 20 ps edge. Both pairs' setup and hold are now tables over the input
-  pin's transition (10 to 320 ps); `make flat-views` at commit 5a25c07 on the clean build of
-  c49160a: the tile's pair is within 5.0 ps at SS (36.4 ps before) and 12.6 ps at FF (one output's
-  clock-to-output at a 22.2 fF load); the top's within 4.7 ps for setup at SS (28.0 before) but
-  16.4 ps kinder for hold at `grid_dr_ready` (10.2 before, cause not established), 10.6 and
-  7.0 ps at FF; the tile's plain view, which the top's flow and sign-off read, is still up to
-  52.7 ps kinder for setup and 39.1 ps for hold at SS. Not yet measured: setup and hold against
-  the clock pin's transition, and clock-to-output against it.
+* **The hand-off views are still kinder than flat timing at a few pins** (`runs/flat/views.txt`;
+  Flat timing across the hierarchy, sections Views against flat timing and Setup and hold over
+  the input transition). The hand-off gives both levels an early and a late Liberty view per
+  corner (read with `read_liberty -min` and `-max`) with the SDC's derates, the earliest and
+  latest clock-to-output and setup tables over the input transition; `make flat-views` at commit
+  96aaff8 on the build of record 025 finds the top's pair within 4.7 ps for setup and 9.2 ps for
+  hold at SS (hold at `grid_dr_ready`, cause not established; 10.6 and 5.4 ps at FF) and the
+  tile's pair within 5.0 and 3.7 ps at SS (12.6 ps at FF, the tile's `scan_out` clock-to-output
+  under a 22.2 fF load), and so still fails by its 5 ps rule. `write_timing_model`'s single top
+  view was 87.2 ps kinder for setup and 260.8 ps for hold at SS. The tile's plain views, with
+  which the top was built and signed off, keep `write_timing_model`'s figures (up to 52.7 ps and
+  39.1 ps kinder at SS); the top's ECO allows for them by its tile derate. Not measured: setup,
+  hold and clock-to-output against the clock pin's transition.
 
 Weaknesses found and not removed: the bench cannot make the stall rise at every stencil point at
 the top's ports (the unit benches of the tile and of a bank controller cover it). SRAM contents kept
@@ -117,8 +120,8 @@ Tools the project needs (all on the machine image, not installed by the project 
 the project's sign-off command `signoff`, Yosys (with `read_slang`), Verilator, Icarus Verilog
 (installed by `.ci/run` from Debian's packages if missing), OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`), KLayout's Python module (`$PYTHON_EXE`), the ASAP7 kit (`$PDK_ROOT/asap7`),
-Python 3.11 with pytest (installed by `.ci/run`; `make signoff` needs it too and does not install
-it: `python3 -m pip install pytest`).
+Python 3.11 with pytest (installed by `.ci/run`; `make signoff` needs it too, does not install
+it and stops at once without it: `python3 -m pip install pytest`).
 
 Test command (what CI runs):
 
