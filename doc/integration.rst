@@ -17,7 +17,10 @@ Sources of the figures
 The figures of sections Clocks, Port budgets, Power, Static drop, Scan and What sign-off covered
 come from one ``make signoff`` of commit 89a2cc2 in a clean clone with an empty build folder
 (2026-12-23, 8 threads; run record 023), whose excerpts are committed in c1e8546: SIGNOFF PASS at
-both levels, and the project's flat timing, physical checks and scan flushes pass. The outline,
+both levels, and the project's flat timing, physical checks and scan flushes pass. The
+clean-checkout ``make signoff`` of commit c49160a (run record 025; release 1.1) rebuilt the
+design with the same figures: sign-off's recorded figures, the layout pictures and the scan
+reports did not change. The outline,
 pin and bump figures were read from the final DEF of the rebuild at commit 64785c7 (results
 committed in 3175c3f); the outline, the pins, the floorplan and the grid's M8/M9 mesh are the
 same in both builds (same floorplan scripts; the die, core, keep-out and channel figures of the

@@ -11,9 +11,9 @@ hardened in ASAP7 at 943 ps (SS, 0.63 V, 100 C) as eight identical tiles (`msm_t
 ![top level after the final stage](runs/surat_msm/final.png)
 
 *Top level, 416.88 x 278.10 um, after the final stage of the clean-checkout `make signoff` of
-commit c49160a (the same picture as that of 89a2cc2's run): tiles in two rows of four (lower R0, upper MX), the spine with the 16
-register-file macros beside their tiles, the queue RAM in the west column, the keep-out (green) at
-(0.6 W, 0.4 H).*
+commit c49160a (the same picture as that of 89a2cc2's run): tiles in two rows of four (lower R0,
+upper MX), the spine with the 16 register-file macros beside their tiles, the queue RAM in the
+west column, the keep-out (green) at (0.6 W, 0.4 H).*
 
 ## Targets and measured results
 
