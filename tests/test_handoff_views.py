@@ -25,6 +25,9 @@ view session measures the setup and hold at the transitions of view_check_slews_
 above drives the block's data inputs with a 120 ps transition, between two of them. The pair must
 give flat timing's slacks within 1 ps at both ports; the single view does not, and neither does
 the pair written from the figures at the view's 20 ps alone (planted, scalar setup and hold).
+The pair written with --above-derates 0.95 1.05 (clock-to-output divided by the level above's
+derates), timed with those derates on the block's cell, must match flat timing the same way; the
+derated pair timed so (planted, the derates counted twice) does not.
 
 tests/cases/handoff_views/planted: tables.tsv, the figures of good.tsv with the setup and hold at
 five more input transitions (a pair with tables, which must pass the pair checks and the check
@@ -180,8 +183,13 @@ def block(tmp_path_factory):
                                str(out / "blk_scalar.figures.tsv"), "--early",
                                str(out / "blk_scalar_early.lib"), "--late",
                                str(out / "blk_scalar_late.lib")]) == 0
+    # The pair for a level above that derates the block's cell as any other.
+    assert handoff_views.main(["write", "--lib", str(out / "blk.lib"), "--figures",
+                               str(out / "blk.figures.tsv"), "--early", str(out / "blk_above_early.lib"),
+                               "--late", str(out / "blk_above_late.lib"),
+                               "--above-derates", "0.95", "1.05"]) == 0
     slacks = {}
-    for kind in ("flat", "pair", "scalar_pair", "single"):
+    for kind in ("flat", "pair", "scalar_pair", "single", "above_pair", "pair_twice"):
         text = sta(CASES / "block" / "time.tcl", dict(env, HV_KIND=kind), out)
         found = re.findall(r"^SLACK (\w+) ([-\d.]+|none) ([-\d.]+|none)$", text, re.M)
         assert len(found) == 3, text
@@ -213,6 +221,45 @@ def test_pair_matches_flat_timing(block):
     assert all(v <= TOLERANCE for (port, check), v in found.items() if check == "hold"), found
     # rin: a path delay that ignores the clock latency; no hold path (false).
     assert slacks["flat"][("rin", "setup")] is not None and slacks["flat"][("rin", "hold")] is None
+
+
+def test_above_derates_pair_matches_flat_timing(block):
+    # The pair whose clock-to-output the level above's 5% derates restore: timed with the
+    # derates on the block's cell, as flat timing within the tolerance (hold may only be
+    # pessimistic, as for the pair above).
+    _, slacks = block
+    found = differences(slacks, "above_pair")
+    assert all(abs(v) <= TOLERANCE for (port, check), v in found.items() if check == "setup"), found
+    assert all(v <= TOLERANCE for (port, check), v in found.items() if check == "hold"), found
+
+
+def test_above_derates_pair_differs_from_the_derated_pair(block):
+    # The clock-to-output of the two pairs differ by the derate (so the test above can fail):
+    # the derated pair timed with the level above's derates would count them twice.
+    out, _ = block
+    derated = handoff_views.liberty_arcs((out / "blk_late.lib").read_text().split("\n"))[0]
+    above = handoff_views.liberty_arcs((out / "blk_above_late.lib").read_text().split("\n"))[0]
+    outputs = [(a, b) for a, b in zip(derated, above) if a.kind != "input"]
+    assert outputs, derated
+    for a, b in outputs:
+        # The table keeps its load dependence and moves by the anchor's change.
+        moves = [x - y for x, y in zip(a.values, b.values)]
+        assert max(moves) - min(moves) < 1e-3 and moves[0] > 1.0, (a, b)
+
+
+def test_pair_with_derates_twice_is_seen_to_fail(block):
+    # Planted: the derated pair timed with the level above's derates on the block's cell too.
+    _, slacks = block
+    found = differences(slacks, "pair_twice")
+    assert any(abs(v) > TOLERANCE for v in found.values()), found
+
+
+def test_above_derates_need_early_below_late(tmp_path, capsys):
+    assert handoff_views.main(["write", "--lib", str(PLANTED / "view.lib"), "--figures",
+                               str(PLANTED / "good.tsv"), "--early", str(tmp_path / "e.lib"),
+                               "--late", str(tmp_path / "l.lib"),
+                               "--above-derates", "1.05", "0.95"]) == 1
+    assert "above the late one" in capsys.readouterr().err
 
 
 def test_pair_has_setup_and_hold_tables(block):
