@@ -45,14 +45,34 @@ TILE_ABSTRACT_STAGE := $(or $(if $(filter 3_place,$(TILE_ABSTRACT_SOURCE)),place
 
 # One session a corner (several loaded at once give every view the slow
 # clock-to-output): msm_tile_slow.lib, msm_tile_typ.lib, msm_tile_fast.lib,
-# written by flow/lib/abstract.tcl. The stamp records the source stage, so a
-# change of source writes the views again.
+# written by flow/lib/abstract.tcl (write_timing_model). The top's flow and
+# sign-off time the tile with its early and late views of each corner,
+# msm_tile_CORNER_early.lib and msm_tile_CORNER_late.lib (read_liberty -min
+# and -max), which flow/lib/handoff_views.py writes from the plain view and
+# the per-pin figures that flow/lib/handoff_view_figures.tcl measures in the
+# same session (MSM_VIEW_FIGURES): setup and hold with the tile's derates,
+# clock-to-output the earliest and the latest arrival with them, divided by
+# the top's own cell delay derates (TILE_PAIR_DERATES, those of
+# constraints/surat_msm.func.sdc), which the top puts on the tile as on any
+# cell. The plain views are kinder than flat timing (no derates, and the
+# latest clock-to-output stands for the earliest; Surat-MSM flat timing across
+# the hierarchy, section Views against flat timing). TILE_PAIRS=0 writes the
+# plain views alone (CI, on the placed tile). The stamp records the source
+# stage and the scripts, so a change of either writes the views again.
+TILE_PAIRS ?= 1
+TILE_PAIR_DERATES := 0.95 1.05
 tile_abstract = $(call orfs,msm_tile,run,RUN_SCRIPT=$(FLOW_LIB)/abstract.tcl \
-	RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1),MSM_ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE))
+	RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1),MSM_ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
+	$(if $(filter 1,$(TILE_PAIRS)),MSM_VIEW_FIGURES=$(TILE_RESULTS)/msm_tile_$(1).figures.tsv)) \
+	$(if $(filter 1,$(TILE_PAIRS)),&& python3 $(FLOW_LIB)/handoff_views.py write \
+	  --lib $(TILE_RESULTS)/msm_tile_$(1).lib --figures $(TILE_RESULTS)/msm_tile_$(1).figures.tsv \
+	  --early $(TILE_RESULTS)/msm_tile_$(1)_early.lib --late $(TILE_RESULTS)/msm_tile_$(1)_late.lib \
+	  --above-derates $(TILE_PAIR_DERATES))
 
 $(FLOW_BUILD)/msm_tile/stamp/abstract.src: FORCE
 	@mkdir -p $(@D)
-	@echo "$(TILE_ABSTRACT_SOURCE) $$($(SHA) $(FLOW_LIB)/abstract.tcl | cut -c1-16)" > $@.tmp
+	@echo "$(TILE_ABSTRACT_SOURCE) pairs $(TILE_PAIRS) $(TILE_PAIR_DERATES) $$(cat $(addprefix $(FLOW_LIB)/,\
+	  abstract.tcl handoff_view_figures.tcl handoff_views.py) | $(SHA) | cut -c1-16)" > $@.tmp
 	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; fi
 
 $(FLOW_BUILD)/msm_tile/stamp/abstract.done: $(FLOW_BUILD)/msm_tile/stamp/$(TILE_ABSTRACT_STAGE).done \
@@ -83,12 +103,17 @@ FLOW_EXTRA_DEPS_surat_msm_floorplan := $(TILE_LEF_SUM)
 # The top's clock tree balances the tile clock pins with the tile registers'
 # mean clock arrival (msm_tile_slow.clock, beside the views), and its repair
 # reads the views' arcs: it reruns when the
-# views' content changes (views.sum is rewritten only on a change).
+# views' content changes (views.sum is rewritten only on a change), or the
+# script that reads the pairs (flow/surat_msm/platform.tcl).
 TILE_VIEWS_SUM := $(FLOW_BUILD)/msm_tile/stamp/views.sum
 $(TILE_VIEWS_SUM): $(TILE_VIEWS_DEP)
-	@$(SHA) $(addprefix $(TILE_RESULTS)/msm_tile_,slow.lib typ.lib fast.lib slow.clock) | cut -c1-64 > $@.tmp
+	@$(SHA) $(addprefix $(TILE_RESULTS)/msm_tile_,slow.lib typ.lib fast.lib slow.clock \
+	  $(foreach c,slow typ fast,$(c)_early.lib $(c)_late.lib)) $(ROOT)/flow/surat_msm/platform.tcl \
+	  | sed 's|$(ROOT)/||' | cut -c1-64 > $@.tmp
 	@if cmp -s $@.tmp $@; then rm -f $@.tmp; else mv $@.tmp $@; echo "flow: tile views changed"; fi
 FLOW_EXTRA_DEPS_surat_msm_cts := $(TILE_VIEWS_SUM)
+# The placement's timing reads the late slow view (flow/surat_msm/config.mk).
+FLOW_EXTRA_DEPS_surat_msm_place := $(TILE_VIEWS_SUM)
 
 # From the clock tree on, both levels run at the slow and the fast corner, so
 # that hold is repaired at the fast one (with a margin for the flat timing
@@ -96,6 +121,16 @@ FLOW_EXTRA_DEPS_surat_msm_cts := $(TILE_VIEWS_SUM)
 FLOW_LATE_VARS := CORNERS='slow fast' HOLD_SLACK_MARGIN=10
 $(foreach level,$(LEVELS),$(foreach s,cts route eco final,\
   $(eval FLOW_VARS_$(level)_$(s) := $(FLOW_LATE_VARS))))
+# The top's sessions with corners read the tile's early and late views as a
+# pair (flow/surat_msm/platform.tcl, in place of the platform's PLATFORM_TCL,
+# which it sources; the platform's config sets PLATFORM_TCL with '=', so it is
+# given on make's command line).
+$(foreach s,cts route eco final,\
+  $(eval FLOW_VARS_surat_msm_$(s) += PLATFORM_TCL=$(ROOT)/flow/surat_msm/platform.tcl))
+# The top's repair after the tree keeps 25 ps of setup slack at the slow
+# corner (the requirement's margin is 20 ps at sign-off; the ECO keeps the
+# same, flow/surat_msm/eco.tcl).
+FLOW_VARS_surat_msm_cts += SETUP_SLACK_MARGIN=25
 
 # The top's synthesis reads no tile view (flow/surat_msm/config.mk), and
 # strips the tile instances' parameter values by a hook of its own.
@@ -114,6 +149,20 @@ cts: msm_tile-cts surat_msm-cts
 route: msm_tile-route surat_msm-route
 eco: msm_tile-eco surat_msm-eco
 final: msm_tile-final surat_msm-final
+
+# The register files' ports on a stage's database of the top (slacks of the
+# write and read inputs and of the read data, flow/surat_msm/sram_ports.tcl),
+# for the clock plan of their clock pins: build/flow/surat_msm/report/
+# sram_ports_STEM.txt. SRAM_PORTS_SOURCE: 3_place (ideal clocks, the
+# default), 4_cts, 5_route or 6_final.
+SRAM_PORTS_SOURCE ?= 3_place
+.PHONY: surat_msm-sram-ports
+surat_msm-sram-ports:
+	@mkdir -p $(FLOW_BUILD)/surat_msm/report
+	$(call orfs,surat_msm,run,RUN_SCRIPT=$(ROOT)/flow/surat_msm/sram_ports.tcl \
+	  RUN_LOG_NAME_STEM=sram_ports_$(SRAM_PORTS_SOURCE) CORNERS='slow fast' \
+	  PLATFORM_TCL=$(ROOT)/flow/surat_msm/platform.tcl,SRAM_PORTS_SOURCE=$(SRAM_PORTS_SOURCE) \
+	  SRAM_PORTS_OUT=$(FLOW_BUILD)/surat_msm/report/sram_ports_$(SRAM_PORTS_SOURCE).txt)
 
 # ---------------------------------------------------------------------------
 # Sign-off: constraints and taps before routing ('signoff help early'), on
@@ -180,7 +229,7 @@ ci-synth-early:
 	@date +%s > $(CI_BUILD)/start
 	$(ci_make) msm_tile-synth surat_msm-synth
 	@date +%s > $(CI_BUILD)/tile_views_start
-	$(ci_make) TILE_ABSTRACT_SOURCE=3_place msm_tile-abstract
+	$(ci_make) TILE_ABSTRACT_SOURCE=3_place TILE_PAIRS=0 msm_tile-abstract
 	@echo "ci: tile floorplan, placement and views took $$(( $$(date +%s) - $$(cat $(CI_BUILD)/tile_views_start) )) s"
 	taskset -c $(FLOW_CPUS) signoff run signoff/msm_tile.toml -j $(FLOW_THREADS) \
 	  -D results=$(CI_TILE) --early $(CI_TILE)/3_place.odb --out $(CI_BUILD)/signoff-early/msm_tile \
@@ -238,8 +287,24 @@ SIGNOFF_FLAGS ?=
 .PHONY: results signoff-tile signoff-top
 signoff-tile: msm_tile-final
 	taskset -c $(FLOW_CPUS) signoff run signoff/msm_tile.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
+# The top's run reads the tile's late views (signoff/surat_msm.toml: one Liberty
+# file a corner for a [[macro]]); its timing group then runs again with the
+# tile's early views, into build/signoff/surat_msm-early (a run of some checks
+# ends SIGNOFF PARTIAL when all of them pass; flow/lib/checks/early_verdict.py
+# fails on any other last line or exit code). Setup is judged on the late
+# views, hold on the early ones; both runs must pass.
+SIGNOFF_TOP_EARLY := build/signoff/surat_msm-early
 signoff-top: surat_msm-final surat_msm-bumps
 	taskset -c $(FLOW_CPUS) signoff run signoff/surat_msm.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory signoff-top-early
+.PHONY: signoff-top-early
+signoff-top-early:
+	@mkdir -p $(SIGNOFF_TOP_EARLY)
+	taskset -c $(FLOW_CPUS) signoff run signoff/surat_msm.toml -j $(FLOW_THREADS) \
+	  -D tile_slow=$(TILE_RESULTS)/msm_tile_slow_early.lib -D tile_typical=$(TILE_RESULTS)/msm_tile_typ_early.lib \
+	  -D tile_fast=$(TILE_RESULTS)/msm_tile_fast_early.lib --only timing --out $(SIGNOFF_TOP_EARLY) \
+	  | tee $(SIGNOFF_TOP_EARLY).txt
+	python3 flow/lib/checks/early_verdict.py $(SIGNOFF_TOP_EARLY).txt
 results: msm_tile-final signoff-tile surat_msm-final surat_msm-bumps signoff-top
 	$(MAKE) power-breakdown
 	$(MAKE) flat

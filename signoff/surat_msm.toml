@@ -18,9 +18,13 @@ patience = 4
 results = "build/flow/surat_msm/results/asap7/surat_msm/base"
 tile = "build/flow/msm_tile/results/asap7/msm_tile/base"
 # The tile's timing views, one file per corner, each written in a session with that corner alone.
-tile_slow = "build/flow/msm_tile/results/asap7/msm_tile/base/msm_tile_slow.lib"
-tile_typical = "build/flow/msm_tile/results/asap7/msm_tile/base/msm_tile_typ.lib"
-tile_fast = "build/flow/msm_tile/results/asap7/msm_tile/base/msm_tile_fast.lib"
+# The tile has an early and a late view a corner (the Makefile's msm_tile-abstract), and [[macro]]
+# takes one file a corner: this run reads the late views (latest clock-to-output), which are
+# not kinder than flat timing for setup; 'make signoff-top' runs the timing group again with
+# the early views (-D tile_slow=... _early.lib), which are not kinder for hold.
+tile_slow = "build/flow/msm_tile/results/asap7/msm_tile/base/msm_tile_slow_late.lib"
+tile_typical = "build/flow/msm_tile/results/asap7/msm_tile/base/msm_tile_typ_late.lib"
+tile_fast = "build/flow/msm_tile/results/asap7/msm_tile/base/msm_tile_fast_late.lib"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -134,7 +134,7 @@ if { $stage in {cts route final} } {
     set view ""
     foreach lib [concat $::env(ADDITIONAL_LIBS) [expr { [info exists ::env(SLOW_LIB_FILES)] ?
       $::env(SLOW_LIB_FILES) : "" }]] {
-      if { [file tail $lib] == "msm_tile_slow.lib" && [file exists $lib] } {
+      if { [file tail $lib] in {msm_tile_slow.lib msm_tile_slow_late.lib} && [file exists $lib] } {
         set view $lib
       }
     }

@@ -26,12 +26,15 @@ TILE_ABSTRACT_DIR := $(abspath $(WORK_HOME)/../msm_tile/results/asap7/msm_tile/b
 # a black box there, whose RTL's local parameters the tile's Liberty cell
 # lacks (Yosys's hierarchy check stops on them), and a clean build has no
 # views yet.
+# The stages before the tree, which run at the slow corner alone, read the
+# tile's late slow view (the latest clock-to-output, setup with the tile's
+# derates), without a corner: as one view for every check.
 ifeq ($(MSM_SYNTH),1)
 TILE_LEF :=
 TILE_SLOW_LIB :=
 else
 TILE_LEF := $(wildcard $(TILE_ABSTRACT_DIR)/msm_tile.lef)
-TILE_SLOW_LIB := $(wildcard $(TILE_ABSTRACT_DIR)/msm_tile_slow.lib)
+TILE_SLOW_LIB := $(wildcard $(TILE_ABSTRACT_DIR)/msm_tile_slow_late.lib)
 endif
 export ADDITIONAL_LEFS = $(PLATFORM_DIR_ASAP7)/lef/fakeregfile_64x64.lef \
 	$(PLATFORM_DIR_ASAP7)/lef/fakeram_256x128.lef $(TILE_LEF)
@@ -43,12 +46,15 @@ export ADDITIONAL_GDS = $(TILE_ABSTRACT_DIR)/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 # Liberty of each corner, for runs with CORNERS set (from the clock tree on).
 # The register files and the queue RAM have a typical view only (their SDC
-# derate is 10%); the tile has one view a corner.
+# derate is 10%); the tile has an early and a late view a corner, which
+# flow/surat_msm/platform.tcl (PLATFORM_TCL of those runs) reads with
+# read_liberty -min and -max, and which the SDC derates as every cell.
 SRAM_LIBS = $(PLATFORM_DIR_ASAP7)/lib/NLDM/fakeregfile_64x64.lib \
 	$(PLATFORM_DIR_ASAP7)/lib/NLDM/fakeram_256x128.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_ABSTRACT_DIR)/msm_tile_slow.lib
-export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_ABSTRACT_DIR)/msm_tile_typ.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_ABSTRACT_DIR)/msm_tile_fast.lib
+TILE_PAIR = $(TILE_ABSTRACT_DIR)/msm_tile_$(1)_early.lib $(TILE_ABSTRACT_DIR)/msm_tile_$(1)_late.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(call TILE_PAIR,slow)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(call TILE_PAIR,typ)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(call TILE_PAIR,fast)
 
 # Floorplan from flow/surat_msm/floorplan.tcl: outline from the tile's size,
 # macros and pins by query, the keep-out.

@@ -40,25 +40,18 @@
 #     delay buffers between its pin buffer and its clock pin as make up the
 #     difference.
 
-#   - hold at the fast corner on paths from the tiles' outputs, which flat
-#     timing reads worse than the top with the tile's views: the views'
-#     earliest clock-to-output at the tiles' outputs is 6.4% above flat
-#     timing's, alike at both corners and in every output group (acc_*,
-#     psum_*, rd_*: 175.5 against 164.1 ps, 175.1 against 163.9, 180.0 against
-#     168.4 at FF; 292.6 against 273.9 at SS; runs/flat/views.txt of commit
-#     3961afd), the view's share of the derates and of the earliest register
-#     that write_timing_model leaves out. In the build of commit 6cfccff the
-#     ECO met +6.8 ps at FF and flat timing read -4.6 ps at eight register-file
-#     read addresses driven from u_tile3. The ECO session gives the tile
-#     instances' arcs an early derate of tile_early_derate in place of the
-#     SDC's 0.95, which takes their earliest clock-to-output 7% below the
-#     view's, so that hold repair sees those paths as flat timing does.
+# The tile instances are timed with the tile's early and late views of each
+# corner (flow/surat_msm/platform.tcl), whose earliest clock-to-output, with
+# the SDC's 5% derate on the tile's cell, is flat timing's (Surat-MSM flat
+# timing across the hierarchy, section Views against flat timing). Until the
+# build of commit 96aaff8 the top read write_timing_model's single view, whose
+# one clock-to-output, the latest, also stood for the earliest, 6.4% above
+# flat timing's earliest; this session then gave the tile instances an early
+# cell delay derate of 0.88 in place of the SDC's 0.95, which the pair makes
+# needless.
 
 namespace eval surat_msm::eco {
   variable hold_margin_ps 20
-  # Early cell-delay derate of the tile instances in the ECO session (the
-  # SDC's is 0.95; 0.95 x 0.935 = 0.888, see above).
-  variable tile_early_derate 0.88
   # Signal slew margin of repair_design, per cent of the limit (see above).
   variable slew_margin_pct 25
   variable cap_margin_pct 10
@@ -131,6 +124,12 @@ proc surat_msm::eco::balance_tiles { } {
   }
 }
 
+# Setup margin of the round's setup repair (ps): the requirement's margin at
+# the slow corner is 20 ps at sign-off and in flat timing, which read the
+# top 1.9 and 1.2 ps below the ECO's own extracted figure in the build of
+# commit c49160a (12.9 against 11.0 and 11.68 ps).
+set ::msm::eco::setup_margin_ps 25
+
 proc surat_msm::eco { } {
   variable eco::hold_margin_ps
   variable eco::slew_margin_pct
@@ -138,13 +137,14 @@ proc surat_msm::eco { } {
   variable eco::clock_slew_ps
   msm::eco::note "settings: hold margin $hold_margin_ps ps, slew margin $slew_margin_pct%,\
  cap margin $cap_margin_pct%, clock leaf slew $clock_slew_ps ps at the slow corner"
-  variable eco::tile_early_derate
-  set tiles [get_cells -quiet u_tile*]
-  if { [llength $tiles] != 8 } {
-    msm::error "eco: [llength $tiles] tile instances, 8 expected"
+  # The tile's views as pairs: an early and a late Liberty cell msm_tile for
+  # each corner of the session.
+  set pairs [llength [get_lib_cells -quiet */msm_tile]]
+  if { $pairs < 2 * [llength [sta::scenes]] } {
+    msm::error "eco: $pairs Liberty cells msm_tile for [llength [sta::scenes]] corners; the\
+ tile's early and late views are not read as pairs"
   }
-  set_timing_derate -early -cell_delay $tile_early_derate $tiles
-  msm::eco::note "tile instances: early cell-delay derate $tile_early_derate (the SDC's 0.95 elsewhere)"
+  msm::eco::note "tile instances: $pairs Liberty cells msm_tile (an early and a late view a corner)"
   set ::msm::eco::pre_repair_edits surat_msm::eco::balance_tiles
   msm::eco::round 1 $hold_margin_ps $slew_margin_pct $cap_margin_pct $clock_slew_ps
 }
