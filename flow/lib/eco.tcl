@@ -15,10 +15,14 @@
 #   4. legalise with every unchanged cell locked, so that only new and
 #      resized cells move; close the incremental global route (it reroutes the
 #      nets of new, resized and moved cells); destroy the detailed wires of
-#      every signal net and route them again from the guides, with the
-#      placement fixed; put the fillers back and connect the supplies.
+#      the nets whose terminals the round changed and route them, every other
+#      net keeping its wires (the detailed router's first passes then route
+#      only nets without wires; its later passes mend the violations where
+#      they are); put the fillers back and connect the supplies.
 # The round reports the worst setup and hold slack of each corner on
-# extracted wires before and after, into the stage's excerpt.
+# extracted wires before, on the repair's own view after the repairs, and on
+# extracted wires after, into the stage's excerpt, with the hold lost between
+# the repair's view and the extracted result.
 
 namespace eval msm::eco {
   variable lines {}
@@ -32,6 +36,9 @@ namespace eval msm::eco {
   # name, or empty): run inside the incremental global route, so that the
   # nets they change are routed again with the repairs' nets.
   variable pre_repair_edits ""
+  # Worst hold slack (ps) of each corner on the repair's view after the last
+  # round's repairs (corner -> slack), for the report after the ECO.
+  variable repair_view_hold [dict create]
 }
 
 proc msm::eco::note { text } {
@@ -410,38 +417,63 @@ proc msm::eco::legalise_and_release { before } {
   return [dict size $nets]
 }
 
-# Destroy the detailed wires of every signal net, keeping the global routing
-# guides. The detailed router run on a database that keeps its wires and has
-# the released nets' wires destroyed did not converge here (the tile's test
-# round: 440,000 violations at 60% of its first pass, against 2,400 when the
-# route stage routes from scratch), so the round routes every net again from
-# the incremental global route's guides, with the placement fixed. Clock nets
-# too: a round that kept the wires of the 734 clock nets no edit touched (so
-# that the clock stayed as balanced) ended its router's first pass with
-# 41,592 violations against 7,203 and then stopped with DRT-0206 on 15 of
-# those clock nets, whose kept wires the router had broken (build of commit
-# d20a579).
-proc msm::eco::release_all_wires { } {
+# Destroy the detailed wires of the nets whose terminals the round changed
+# (new, resized or moved cells, and the level's own edits), keeping every
+# other net's wires. The detailed router, given wires on most nets, runs its
+# first three passes in its incremental mode (drt::FlexDR::main: a net that
+# has wires is left out of those passes' initial routing) and routes only
+# the released nets; its later passes rip up and reroute wherever a
+# violation stands, kept nets included.
+#
+# Before, the round destroyed the wires of every signal net and routed them
+# all again (22,455 nets on the top; 73 minutes for the stage on a slower
+# machine),
+# since a test round on the tile that kept the unchanged nets' wires had
+# 440,000 violations at 60% of the router's first pass (record 010, whose
+# cause was not recorded), and one that kept only the clock nets' wires
+# stopped with DRT-0206 on 15 of them (build of commit d20a579, record 018).
+proc msm::eco::release_changed_wires { } {
   variable changed_nets
-  set clock_changed 0
-  dict for {name net} $changed_nets {
-    if { [$net getSigType] == "CLOCK" } {
-      incr clock_changed
-    }
-  }
-  msm::eco::note "clock nets whose terminals an edit changed: $clock_changed"
   set count 0
-  foreach net [[msm::block] getNets] {
+  set clock_count 0
+  set unrouted 0
+  set gone 0
+  # By name: a net marked early in the round may have been removed since
+  # (a tile pin's delay buffer taken out joins its two nets).
+  foreach name [dict keys $changed_nets] {
+    set net [[msm::block] findNet $name]
+    if { $net == "NULL" } {
+      incr gone
+      continue
+    }
     if { [$net isSpecial] } {
       continue
     }
     set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      incr count
+    if { $wire == "NULL" } {
+      incr unrouted
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr count
+    if { [$net getSigType] == "CLOCK" } {
+      incr clock_count
     }
   }
-  msm::eco::note "signal nets whose wires are routed again: $count"
+  set kept 0
+  set total 0
+  foreach net [[msm::block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    incr total
+    if { [$net getWire] != "NULL" } {
+      incr kept
+    }
+  }
+  msm::eco::note "nets routed again: $count with their wires destroyed (of them $clock_count clock\
+ nets) and $unrouted new or unrouted; $kept of $total signal nets keep their wires; $gone marked\
+ nets no longer exist"
 }
 
 # One ECO round with the given margins (ps and per cent); clock_slew_ps is the
@@ -465,6 +497,7 @@ proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock
   repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap -verbose
+  msm::eco::note_repair_view
   # The clock leaves last: a leaf split by odb (a net that the parasitics
   # estimator did not make) stops the estimator's next update (EST-0104), and
   # the repairs above touch no clock net.
@@ -474,7 +507,7 @@ proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock
   msm::eco::legalise_and_release $before
   global_route -end_incremental -congestion_report_file \
     [file join $::env(REPORTS_DIR) congestion_eco_$index.rpt]
-  msm::eco::release_all_wires
+  msm::eco::release_changed_wires
   msm::eco::route_detail $index
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -486,8 +519,30 @@ proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock
 # session's database (sign-off's notes on routing); the top's first ECO
 # database, written after it, had five M2 shapes that its GDS did not get.
 proc msm::eco::report_after { } {
+  variable repair_view_hold
   msm::eco::read_extracted
   msm::eco::note [msm::eco::slack_line "after the ECO (extracted)"]
+  set parts {}
+  foreach scene [sta::scenes] {
+    set name $scene
+    if { ![dict exists $repair_view_hold $name] } {
+      msm::error "eco: no hold slack of corner $name on the repair's view"
+    }
+    set extracted [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    lappend parts [format "%s %.1f" $name [expr { [dict get $repair_view_hold $name] - $extracted }]]
+  }
+  msm::eco::note "hold lost between the repair's view and the extracted result: [join $parts {, }] ps"
+}
+
+# The slacks on the repair's own view (extracted wires, the global router's
+# estimate on the nets that the repairs changed), after the repairs; the
+# worst hold of each corner is kept for the report after the ECO.
+proc msm::eco::note_repair_view { } {
+  variable repair_view_hold
+  msm::eco::note [msm::eco::slack_line "after the repairs (repair's view)"]
+  foreach scene [sta::scenes] {
+    dict set repair_view_hold $scene [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+  }
 }
 
 # Detailed routing of the released nets, with the flow's settings.
