@@ -3,9 +3,10 @@
 # flow/LEVEL/eco.tcl sets its margins and calls these procedures in order.
 #
 # One round:
-#   1. extract the routed wires (OpenRCX, the kit's rules) and read the SPEF
-#      into every corner of the session (read_spef -corner), so that repair
-#      sees the wires that sign-off extracts, not the global router's estimate;
+#   1. read the routed wires' extraction (OpenRCX, the kit's rules, made in a
+#      session of its own by flow/lib/eco_extract.tcl) into every corner of
+#      the session (read_spef -corner), so that repair sees the wires that
+#      sign-off extracts, not the global router's estimate;
 #   2. remove the filler cells and open an incremental global route;
 #   3. the edits: the level's own edits on extracted wires, if any (for the
 #      top, the tiles' clock pins against the top's registers);
@@ -55,10 +56,25 @@ proc msm::eco::note { text } {
 # round on the top left fast-corner hold at +2.5 ps against a margin of 20 ps
 # once extracted, and broke setup at the slow corner by 65 ps on a port path
 # through a hold buffer with a 33 fF wire.)
+#
+# The routed database's own extraction comes from a session of its own
+# (flow/lib/eco_extract.tcl, MSM_ECO_SPEF): extract_parasitics drops the
+# detailed router's patches from the session's database, and the round routes
+# only the nets that it changed, keeping every other net's wires and patches.
+# The extraction after the round (report_after) runs once the database is
+# written.
 proc msm::eco::read_extracted { } {
   variable spef_count
   if { $spef_count == 0 } {
     estimate_parasitics -global_routing
+    incr spef_count
+    if { ![info exists ::env(MSM_ECO_SPEF)] || ![file exists $::env(MSM_ECO_SPEF)] } {
+      msm::error "eco: no extraction of the routed database (MSM_ECO_SPEF, flow/lib/eco_extract.tcl)"
+    }
+    foreach scene [sta::scenes] {
+      read_spef -corner $scene $::env(MSM_ECO_SPEF)
+    }
+    return
   }
   incr spef_count
   set spef [file join $::env(RESULTS_DIR) 5_4_eco_$spef_count.spef]

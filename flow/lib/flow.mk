@@ -59,7 +59,8 @@ flow_inputs_place = $(call flow_common,$(1)) $(wildcard $(ROOT)/flow/$(1)/place.
 flow_inputs_cts = $(call flow_common,$(1)) $(wildcard $(ROOT)/flow/$(1)/clock.tcl)
 flow_inputs_route = $(call flow_common,$(1)) $(wildcard $(ROOT)/flow/$(1)/route.tcl)
 flow_inputs_eco = $(call flow_common,$(1)) $(FLOW_EXTRA_eco_$(1)) $(wildcard $(ROOT)/flow/$(1)/eco.tcl \
-	$(if $(wildcard $(ROOT)/flow/$(1)/eco.tcl),$(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_stage.tcl))
+	$(if $(wildcard $(ROOT)/flow/$(1)/eco.tcl),$(FLOW_LIB)/eco.tcl $(FLOW_LIB)/eco_stage.tcl \
+	$(FLOW_LIB)/eco_extract.tcl))
 flow_inputs_final = $(call flow_common,$(1))
 
 # ORFS targets of each stage.
@@ -90,7 +91,10 @@ flow_prev_eco       = route
 flow_prev_final     = eco
 flow_has_eco = $(wildcard $(ROOT)/flow/$(1)/eco.tcl)
 flow_vars_eco = RUN_SCRIPT=$(FLOW_LIB)/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco
-flow_env_eco = MSM_RUNS=$(FLOW_RUNS)/$(1)
+flow_env_eco = MSM_RUNS=$(FLOW_RUNS)/$(1) MSM_ECO_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/5_4_eco_in.spef
+# The routed database's extraction, in a session of its own before the ECO's
+# (flow/lib/eco_extract.tcl).
+flow_vars_eco_extract = RUN_SCRIPT=$(FLOW_LIB)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
 # After a stage: the level's own report script (flow/lib/report.tcl), if the
 # stage has one; it writes build/flow/LEVEL/report/STAGE.* and excerpts in runs/.
@@ -115,6 +119,7 @@ $(FLOW_BUILD)/$(1)/stamp/$(2).done: $(FLOW_BUILD)/$(1)/stamp/$(2).sum \
 	@echo "flow: running $(1) $(2)"
 	$(if $(filter floorplan,$(2)),cp $$(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_synth.sdc)
 	$(if $(filter eco,$(2)),$(if $(call flow_has_eco,$(1)),\
+	  $$(call orfs,$(1),run,$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2)) $(flow_vars_eco_extract),$(call flow_env_eco,$(1))) && \
 	  $$(call orfs,$(1),run,$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2)) $(flow_vars_eco),$(call flow_env_eco,$(1))),\
 	  @echo "flow: $(1) has no ECO (flow/$(1)/eco.tcl)"),\
 	  $$(call orfs,$(1),$(or $(flow_do_$(2)_$(1)),$(flow_do_$(2))),$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2))))
