@@ -49,13 +49,13 @@ proc msm::eco::note { text } {
 }
 
 # Extract the routed wires and read them into every corner. The first time,
-# the global router's estimate is made first: that sets the resizer's
-# parasitics source, so that nets that the repairs create or change get the
-# global router's estimate while every other net keeps its extracted wires.
-# (Without it, the new nets had no wire at all in the resizer's view: a test
-# round on the top left fast-corner hold at +2.5 ps against a margin of 20 ps
-# once extracted, and broke setup at the slow corner by 65 ps on a port path
-# through a hold buffer with a 33 fF wire.)
+# an estimate is made first: that sets the resizer's parasitics source, so
+# that nets that the repairs create or change get the estimate while every
+# other net keeps its extracted wires. (Without it, the new nets had no wire
+# at all in the resizer's view: a test round on the top left fast-corner hold
+# at +2.5 ps against a margin of 20 ps once extracted, and broke setup at the
+# slow corner by 65 ps on a port path through a hold buffer with a 33 fF
+# wire.)
 #
 # The routed database's own extraction comes from a session of its own
 # (flow/lib/eco_extract.tcl, MSM_ECO_SPEF): extract_parasitics drops the
@@ -66,7 +66,13 @@ proc msm::eco::note { text } {
 proc msm::eco::read_extracted { } {
   variable spef_count
   if { $spef_count == 0 } {
-    estimate_parasitics -global_routing
+    # The resizer's parasitics source for the nets that the repairs create or
+    # change: the placement's estimate. With the global router's estimate
+    # every repair reroutes its nets by the incremental global router, which
+    # stopped the top's ECO in repair_design with GRT-0183 (heap underflow
+    # during 3D maze routing, a known fault of this OpenROAD's global router)
+    # on the build of commit 4b989eb.
+    estimate_parasitics -placement
     incr spef_count
     if { ![info exists ::env(MSM_ECO_SPEF)] || ![file exists $::env(MSM_ECO_SPEF)] } {
       msm::error "eco: no extraction of the routed database (MSM_ECO_SPEF, flow/lib/eco_extract.tcl)"
