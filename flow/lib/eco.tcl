@@ -66,13 +66,10 @@ proc msm::eco::note { text } {
 proc msm::eco::read_extracted { } {
   variable spef_count
   if { $spef_count == 0 } {
-    # The resizer's parasitics source for the nets that the repairs create or
-    # change: the placement's estimate. With the global router's estimate
-    # every repair reroutes its nets by the incremental global router, which
-    # stopped the top's ECO in repair_design with GRT-0183 (heap underflow
-    # during 3D maze routing, a known fault of this OpenROAD's global router)
-    # on the build of commit 4b989eb.
-    estimate_parasitics -placement
+    # The global router's estimate first, for the level's own edits
+    # (remove_buffers there stopped with GRT-0703 under the placement's
+    # estimate); the repairs then take the placement's (use_placement_estimate).
+    estimate_parasitics -global_routing
     incr spef_count
     if { ![info exists ::env(MSM_ECO_SPEF)] || ![file exists $::env(MSM_ECO_SPEF)] } {
       msm::error "eco: no extraction of the routed database (MSM_ECO_SPEF, flow/lib/eco_extract.tcl)"
@@ -90,6 +87,23 @@ proc msm::eco::read_extracted { } {
     read_spef -corner $scene $spef
   }
   file delete $spef
+}
+
+# The resizer's parasitics source for the nets that the repairs create or
+# change becomes the placement's estimate, and the extracted wires are read
+# again over it. With the global router's estimate every repair reroutes its
+# nets by the incremental global router, which stopped the top's ECO in
+# repair_design with GRT-0183 (heap underflow during 3D maze routing, a known
+# fault of this OpenROAD's global router) on the build of commit 4b989eb. A
+# net that the level's edits changed (a tile pin's chain less a buffer) keeps
+# the extraction of the net of its name.
+proc msm::eco::use_placement_estimate { } {
+  estimate_parasitics -placement
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(MSM_ECO_SPEF)
+  }
+  msm::eco::note "repairs on the placement's estimate of the nets they change, the extracted\
+ wires of every other net"
 }
 
 # Worst setup and hold slack (ps) of each corner and the number of hold misses,
@@ -511,6 +525,7 @@ proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock
   if { $pre_repair_edits != "" } {
     $pre_repair_edits
   }
+  msm::eco::use_placement_estimate
   repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -verbose
   # Setup first, with a small margin (the top's round of commit d20a579 read
   # -1.6 ps at the slow corner on extracted wires before the ECO); hold then
