@@ -228,7 +228,11 @@ def test_pair_hold_tables_keep_the_largest_requirement(block):
     out, _ = block
     arcs, _, _ = handoff_views.liberty_arcs((out / "blk_late.lib").read_text().split("\n"))
     holds = [a for a in arcs if a.kind == "input" and a.check == "hold"]
-    assert holds and all(len(set(a.values)) == 1 for a in holds), holds
+    # Over the data pin's transition (index_1) each column of the table over the clock pin's
+    # transition (index_2) is constant.
+    columns = [[a.values[i::len(a.index2)] for i in range(len(a.index2))] for a in holds]
+    assert holds and all(a.index2 for a in holds), holds
+    assert all(len(set(c)) == 1 for table in columns for c in table), columns
     _, tables = handoff_views.slew_tables(handoff_views.read_figures((out / "blk.figures.tsv").read_text()))
     measured = [t for key, t in tables.items() if key[5] == "hold"]
     assert any(len(set(round(v, 3) for v in t.values())) > 1 for t in measured), measured
@@ -252,6 +256,110 @@ def test_pair_of_the_block_is_a_pair(block):
     out, _ = block
     assert handoff_views.check_pair((out / "blk_early.lib").read_text(),
                                     (out / "blk_late.lib").read_text()) == []
+
+
+# ---------------------------------------------------------------------------------------------
+# A block with routed nets: the inputs through the driving cell, the outputs at several loads
+# ---------------------------------------------------------------------------------------------
+
+RC_BLOCK = CASES / "rc_block"
+NEW_ROWS = ("output_load\t", "output_slew\t", "clock_slew\t", "input_clock\t", "output_clock\t",
+            "input_driven\t", "drive\t")
+
+
+@pytest.fixture(scope="module")
+def rc_block(tmp_path_factory):
+    for lib in LIBS:
+        assert lib.is_file(), f"{lib} is missing: the test cannot run"
+    out = tmp_path_factory.mktemp("rc_block")
+    env = {"HV_LIBS": " ".join(str(l) for l in LIBS), "HV_CASE": str(RC_BLOCK),
+           "HV_OUT": str(out), "HV_ROOT": str(ROOT),
+           "MSM_VIEW_FIGURES": str(out / "rcb.figures.tsv"), "DESIGN_NAME": "rcb",
+           "CORNERS": "slow"}
+    sta(RC_BLOCK / "view.tcl", env, out)
+    assert handoff_views.main(["write", "--require", " ".join(handoff_views.REQUIREMENTS),
+                               "--lib", str(out / "rcb.lib"), "--figures",
+                               str(out / "rcb.figures.tsv"), "--early", str(out / "rcb_early.lib"),
+                               "--late", str(out / "rcb_late.lib")]) == 0
+    # The planted pair: the figures as the previous writer had them (no loads, no clock
+    # transitions, no driving cell).
+    figures = (out / "rcb.figures.tsv").read_text()
+    assert all(f"\n{row}" in figures for row in NEW_ROWS), "rows missing from the figures"
+    (out / "old.figures.tsv").write_text(
+        "\n".join(l for l in figures.split("\n") if not l.startswith(NEW_ROWS)))
+    assert handoff_views.main(["write", "--lib", str(out / "rcb.lib"), "--figures",
+                               str(out / "old.figures.tsv"), "--early", str(out / "old_early.lib"),
+                               "--late", str(out / "old_late.lib")]) == 0
+    slacks = {}
+    for kind, stem in (("flat", "rcb"), ("pair", "rcb"), ("pair", "old")):
+        text = sta(RC_BLOCK / "time.tcl", dict(env, HV_KIND=kind, HV_PAIR=stem), out)
+        found = re.findall(r"^SLACK (\w+) ([-\d.]+) ([-\d.]+)$", text, re.M)
+        assert len(found) == 2, text
+        slacks[kind if kind == "flat" else stem] = {
+            (port, check): float(value) for port, setup, hold in found
+            for check, value in (("setup", setup), ("hold", hold))}
+    return out, slacks
+
+
+def test_rc_pair_input_hold_through_the_driving_cell(rc_block):
+    # The input's hold is measured through the SDC's driving cell and raised by that cell's delay
+    # into the pin's lumped capacitance: the level above's slack equals flat timing's.
+    _, slacks = rc_block
+    found = differences(slacks, "rcb")
+    assert abs(found[("din", "hold")]) <= TOLERANCE, found
+
+
+def test_rc_pair_is_not_kinder_but_at_the_output_hold(rc_block):
+    # Setup at both ports may only be pessimistic (the lumped pin delays the level above's input
+    # arrival; the outputs' tables are measured with the load lumped at the port, which the
+    # level above's 1 kOhm net shields in part). For the same reason the earliest arrival at the
+    # output is up to 3 ps late at the level above's 20 fF behind 1 kOhm.
+    _, slacks = rc_block
+    found = differences(slacks, "rcb")
+    assert found[("din", "setup")] <= TOLERANCE and found[("dout", "setup")] <= TOLERANCE, found
+    assert found[("dout", "hold")] <= 3.0, found
+
+
+def test_rc_pair_has_load_and_clock_tables(rc_block):
+    out, _ = rc_block
+    arcs, _, _ = handoff_views.liberty_arcs((out / "rcb_late.lib").read_text().split("\n"), True)
+    outputs = [a for a in arcs if a.kind == "output"]
+    slews = [a for a in arcs if a.kind == "output_slew"]
+    checks = [a for a in arcs if a.kind == "input"]
+    # Clock-to-output over the clock pin's transition and the pin's capacitance (12 fF) plus the
+    # loads; the output transition over the same loads; setup and hold over both transitions.
+    assert outputs and all(a.index == [10.0, 20.0, 40.0, 80.0, 160.0, 320.0] and
+                           a.index2 == [12.0, 17.0, 22.0, 32.0, 52.0, 92.0] for a in outputs), outputs
+    assert slews and all(a.index == [12.0, 17.0, 22.0, 32.0, 52.0, 92.0] for a in slews), slews
+    assert checks and all(a.index2 == [10.0, 20.0, 40.0, 80.0, 160.0, 320.0] for a in checks), checks
+    early = (out / "rcb_early.lib").read_text()
+    late = (out / "rcb_late.lib").read_text()
+    assert handoff_views.check_pair(early, late) == []
+    assert handoff_views.check_plain_pair((out / "rcb.lib").read_text(), early, late) == []
+    # The latest clock-to-output grows with the clock's transition and with the load.
+    for a in outputs:
+        rows = [a.values[i * 6:(i + 1) * 6] for i in range(6)]
+        assert all(r == sorted(r) for r in rows) and rows[-1][0] > rows[0][0], rows
+
+
+def test_rc_old_pair_is_seen_to_fail(rc_block):
+    # Planted: the pair written as before, from the figures without the rows of the loads, the
+    # clock transitions and the driving cell: kinder than flat timing for hold at the input and
+    # for setup at the output by more than 10 ps.
+    _, slacks = rc_block
+    found = differences(slacks, "old")
+    assert found[("din", "hold")] > 10.0 and found[("dout", "setup")] > 10.0, found
+
+
+def test_rc_missing_rows_are_refused(rc_block, capsys):
+    # The hand-off requires every kind of figure: without them the writer stops.
+    out, _ = rc_block
+    assert handoff_views.main(["write", "--require", " ".join(handoff_views.REQUIREMENTS),
+                               "--lib", str(out / "rcb.lib"), "--figures",
+                               str(out / "old.figures.tsv"), "--early", str(out / "x_early.lib"),
+                               "--late", str(out / "x_late.lib")]) == 1
+    err = capsys.readouterr().err
+    assert "no figures for load tables" in err and "no figures for driven" in err, err
 
 
 # ---------------------------------------------------------------------------------------------

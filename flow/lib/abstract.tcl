@@ -57,9 +57,21 @@ foreach { block_cell block_early block_late } $block_pairs {
   puts "MSM: $block_cell read as $block_early (-min) and $block_late (-max)"
 }
 read_db $::env(RESULTS_DIR)/$stem.odb
-# The SDC's set_driving_cell is left out while it is read.
+# The SDC's set_driving_cell is left out while it is read, its calls kept
+# (::view_driving_cells); every set_timing_derate call of the session is
+# kept too (::view_derate_calls): flow/lib/handoff_view_figures.tcl measures
+# the inputs through the SDC's driving cells last, with the derates set again.
+set ::view_driving_cells {}
+set ::view_derate_calls {}
 rename ::set_driving_cell ::msm_abstract_set_driving_cell
-proc ::set_driving_cell { args } { }
+proc ::set_driving_cell { args } {
+  lappend ::view_driving_cells $args
+}
+rename ::set_timing_derate ::msm_view_set_timing_derate
+proc ::set_timing_derate { args } {
+  lappend ::view_derate_calls $args
+  uplevel 1 [list ::msm_view_set_timing_derate {*}$args]
+}
 read_sdc $::env(MSM_SDC_FILE)
 rename ::set_driving_cell {}
 rename ::msm_abstract_set_driving_cell ::set_driving_cell
@@ -79,10 +91,19 @@ set_input_transition $view_slew_ps [all_inputs]
 # tiles' worst inputs in flat timing, up to 330 ps at any), the
 # ASAP7 libraries' default_max_transition (320 ps) at the end.
 set view_check_slews_ps { 10 20 40 80 160 320 }
+# The clock pins' transitions (ps) at which the setup, hold and
+# clock-to-output are measured as well, for their dependence on the clock
+# pin's transition (17 to 199 ps at the tiles' clock pins in the top), and
+# the external loads (fF) at which the clock-to-output and the output
+# transition are measured for the tables over the load (up to 22.2 fF on a
+# tile's output in the top).
+set view_clock_slews_ps { 10 20 40 80 160 320 }
+set view_output_loads_ff { 0 5 10 20 40 80 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
-  read_spef $::env(RESULTS_DIR)/$stem.spef
+  set ::view_spef $::env(RESULTS_DIR)/$stem.spef
+  read_spef $::view_spef
 } else {
   if { $stem in {4_cts 5_route 6_final} } {
     set_wire_rc -clock -layer M5

@@ -227,6 +227,7 @@ handoff-view-$(1)-$(2): handoff-inputs $(if $(HANDOFF_VIEW_SDC_$(1)),handoff-sdc
 	@test -s $(call handoff_results,$(1))/$(1)_$(2).lib || { echo "handoff: no $(1)_$(2).lib"; exit 1; }
 	$(if $(call handoff_early_late,$(1)),@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_views.py write \
 	  --lib $(call handoff_results,$(1))/$(1)_$(2).lib --figures $(call handoff_results,$(1))/$(1)_$(2).figures.tsv \
+	  --require "load_tables clock_slews driven" \
 	  --early $(call handoff_results,$(1))/$(1)_$(2)_early.lib --late $(call handoff_results,$(1))/$(1)_$(2)_late.lib)
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rules,$(l),$(c)))))

@@ -19,8 +19,9 @@ it checks that every view is there and not empty, and what each holds:
   no early clock-to-output after the late one: handoff_views.check_pair), and the pair read
   together with read_liberty -min and -max into a fresh session; for a level whose plain view
   stays beside the pair (--plain-kept), the pair written from that plain view (every line equal
-  but the library name and the check and clock-to-output values, no setup or hold value below
-  the plain one: handoff_views.check_plain_pair);
+  but the library name, the tables' templates and the tables of the check and clock-to-output
+  arcs, no setup or hold value at the view's own transitions below the plain one:
+  handoff_views.check_plain_pair);
 * LEF: read into a fresh OpenROAD session, its size the die's, its pins the netlist's ports and the
   supply pins; at a level with a keep-out, the keep-out obstructed on each layer that the database
   obstructs there, no obstruction and only supply pins on the free layers, supply stripes crossing

@@ -24,7 +24,25 @@
 # flow/lib/handoff_views.py writes tables indexed by the constrained pin's
 # transition;
 # and per output pin and transition, for each clock edge that launches its
-# paths, the latest and the earliest arrival from the edge at the clock port.
+# paths, the latest and the earliest arrival from the edge at the clock port,
+# also at each external load of view_output_loads_ff (set by
+# flow/lib/abstract.tcl) with the port's transition, from which
+# flow/lib/handoff_views.py writes the clock-to-output and output transition
+# tables over the load (write_timing_model's table takes the driver's delay
+# at the lumped load, without the wire between the driver and the port).
+# The setup and hold margins and the arrivals at the outputs are measured
+# again with the clock ports at each transition of view_clock_slews_ps (the
+# data inputs at the view's own), from which the tables get their dependence
+# on the clock pin's transition. Last, the inputs' margins are measured with
+# the SDC's driving cells on the data inputs ('driven', the recorded
+# set_driving_cell calls of ::view_driving_cells), and the driving cell's
+# delay into each input's net made a lumped capacitance equal to the view's
+# pin capacitance ('drive'): the delay that the level above, driving the
+# view's pin with that cell, counts before the view's requirement. A level
+# above times the view's pin as a lumped load; flat timing sees the routed
+# net (at the top's grid_dr_ready the view was 9.2 ps kinder for hold at SS,
+# make flat-views at 96aaff8). The SDC's derates come back for this phase
+# from the recorded set_timing_derate calls (::view_derate_calls).
 # The data are launched at one input pin at a time by a virtual clock at time
 # 0, which no exception of the SDC names, as write_timing_model's own default
 # arrival is named by none.
@@ -40,6 +58,19 @@
 #   output  PIN RF CLOCK EDGE late|early derated plain   (no port loads)
 #   output  PIN RF CLOCK EDGE late_sdc_load|early_sdc_load derated none
 #                                                        (the SDC's loads)
+#   output_load PIN RF CLOCK EDGE late|early LOAD derated
+#                   (derated, LOAD fF on the port, at each of
+#                   view_output_loads_ff)
+#   output_slew PIN RF late|early LOAD SLEW  (the port's transition there)
+#   clock_slew SLEW  a clock transition of the tables (ps)
+#   input_clock PIN RF CLOCK EDGE setup|hold SLEW derated
+#   output_clock PIN RF CLOCK EDGE late|early SLEW derated  (no port loads)
+#                   (the clock ports at SLEW, each of view_clock_slews_ps but
+#                   the view's own)
+#   input_driven PIN RF CLOCK EDGE setup|hold derated
+#                   (through the SDC's driving cell, from its input)
+#   drive   PIN RF early late   the driving cell's delay into the view's
+#                   pin capacitance as a lumped load (with the derates)
 #   end
 
 namespace eval view_figures {
@@ -52,6 +83,17 @@ namespace eval view_figures {
   # tables (ps).
   variable view_slew [expr { [info exists ::view_slew_ps] ? $::view_slew_ps : 20 }]
   variable check_slews [expr { [info exists ::view_check_slews_ps] ? $::view_check_slews_ps : {} }]
+  # The external loads of the clock-to-output tables (fF) and the clock
+  # transitions of the tables (ps).
+  variable output_loads [expr { [info exists ::view_output_loads_ff] ? $::view_output_loads_ff : {} }]
+  variable clock_slews [expr { [info exists ::view_clock_slews_ps] ? $::view_clock_slews_ps : {} }]
+  # Rows written as they are measured ({kind words...}).
+  variable rows {}
+}
+
+proc view_figures::row { args } {
+  variable rows
+  lappend rows $args
 }
 
 proc view_figures::ps { seconds } {
@@ -151,6 +193,140 @@ proc view_figures::measure_outputs { phase suffix outputs clocks } {
   }
 }
 
+# The port's transition at each output (ps), early (min) and late (max).
+proc view_figures::output_slews { load outputs } {
+  foreach port $outputs {
+    set pin [get_full_name $port]
+    foreach rf { rise fall } {
+      foreach { check min_max } { early min late max } {
+        set slew [get_property $port slew_${min_max}_$rf]
+        if { $slew eq "" || ![string is double -strict $slew] } {
+          error "no $min_max $rf transition at the output $pin"
+        }
+        row output_slew $pin $rf $check $load [format %.5f $slew]
+      }
+    }
+  }
+}
+
+# The clock ports (sources of the clocks that have one).
+proc view_figures::clock_ports { clocks } {
+  set ports {}
+  foreach clock $clocks {
+    foreach source [get_property $clock sources] {
+      set port [get_ports -quiet [get_full_name $source]]
+      if { [llength $port] == 1 } {
+        lappend ports $port
+      }
+    }
+  }
+  return $ports
+}
+
+# The top-level net of an input port: its own name, as in the netlist's
+# module (a port is a net of the module).
+proc view_figures::port_net { name } {
+  set net [get_nets -quiet $name]
+  if { [llength $net] != 1 } {
+    error "no net $name at the input port $name"
+  }
+  return $net
+}
+
+# The arrival (ps, min or max, of the data transition RF) at the loads of an
+# input port's net: the timer counts a driving cell's delay into the edges
+# from the port to its loads, which on a lumped net all see the same arrival
+# (the first load's is taken); "" when the port has no load.
+proc view_figures::load_arrival { name rf min_max } {
+  set pin [[sta::top_instance] find_pin $name]
+  set load ""
+  set it [$pin connected_pin_iterator]
+  while { [$it has_next] } {
+    set other [$it next]
+    if { [$other is_leaf] && [$other is_load] } {
+      set load $other
+      break
+    }
+  }
+  $it finish
+  if { $load eq "" } {
+    return ""
+  }
+  set vertex [lindex [$load vertices] 0]
+  if { $vertex eq "" } {
+    return ""
+  }
+  set path [sta::vertex_worst_arrival_path_rf $vertex $rf $min_max]
+  if { $path eq "NULL" || $path eq "" } {
+    return ""
+  }
+  return [ps [$path arrival]]
+}
+
+# The inputs through the SDC's driving cells, and each driving cell's delay
+# into the view's pin capacitance as a lumped load; with the SDC's derates
+# (set again after the plain figures), last (a driving cell and a net's
+# lumped load cannot be taken back).
+proc view_figures::driven { inputs } {
+  variable launch
+  if { ![info exists ::view_driving_cells] } {
+    error "the session recorded no set_driving_cell calls (::view_driving_cells;\
+ flow/lib/abstract.tcl)"
+  }
+  if { [llength $::view_driving_cells] == 0 } {
+    error "the SDC sets no driving cell: the inputs cannot be measured through one"
+  }
+  # The view SDCs set no driving cell on a clock (flow/lib/abstract.tcl).
+  foreach call $::view_driving_cells {
+    ::set_driving_cell {*}$call
+  }
+  # The view's pin capacitance of each input (write_timing_model's: the
+  # net's pin and wire capacitance, max), before the nets become lumped.
+  set scene [sta::cmd_scene]
+  set lumped {}
+  foreach port $inputs {
+    set name [get_full_name $port]
+    set net [port_net $name]
+    set pins_max [expr { [$net pin_capacitance $scene max] * 1e15 }]
+    set pins_min [expr { [$net pin_capacitance $scene min] * 1e15 }]
+    set wire [expr { [$net wire_capacitance $scene max] * 1e15 }]
+    lappend lumped [list $net [expr { $pins_max + $wire }] $pins_min $pins_max]
+  }
+  measure_inputs driven $inputs
+  # Each input's net as one lumped capacitance, the view's pin capacitance:
+  # a net load replaces the net's parasitics in the delay calculation.
+  foreach item $lumped {
+    lassign $item net cap pins_min pins_max
+    set_load -min [expr { max(0.0, $cap - $pins_min) }] $net
+    set_load -max [expr { max(0.0, $cap - $pins_max) }] $net
+  }
+  # The launch clock's arrival at each port, set far from the SDC's input
+  # delays so that it is the earliest (min) and the latest (max) there.
+  set offset 10000.0
+  foreach port $inputs {
+    set_input_delay -min -$offset -clock $launch -add_delay $port
+    set_input_delay -max $offset -clock $launch -add_delay $port
+  }
+  # The vertices' arrivals are read directly: the timing first brought up to date.
+  sta::find_timing
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach rf { rise fall } {
+      set early [load_arrival $name $rf min]
+      set late [load_arrival $name $rf max]
+      if { $early eq "" || $late eq "" } {
+        # No load, or none that the launch reaches (held constant): no arc.
+        continue
+      }
+      row drive $name $rf [format %.5f [expr { $early + $offset }]] \
+        [format %.5f [expr { $late - $offset }]]
+    }
+  }
+  foreach port $inputs {
+    unset_input_delay -clock $launch $port
+  }
+}
+
 proc view_figures::run { } {
   variable out
   variable launch
@@ -168,9 +344,7 @@ proc view_figures::run { } {
     unset_output_delay -clock $clock -clock_fall $outputs
   }
   # First, with the SDC's loads and derates: the arrivals at the outputs at
-  # the load that the level above budgets, where flow/lib/handoff_views.py
-  # sets the clock-to-output tables (write_timing_model's tables take the
-  # driver's delay at the lumped load, the routed wire's resistance aside).
+  # the load that the level above budgets (a check of the load tables below).
   variable loads
   foreach port $outputs {
     set loads([get_full_name $port]) [expr { ([sta::port_ext_pin_cap $port max] \
@@ -202,8 +376,52 @@ proc view_figures::run { } {
     measure_inputs derated@$slew $inputs
   }
   set_input_transition $view_slew $inputs
+  # At the other clock transitions (the clock ports' transition; the data
+  # inputs keep the view's): the margins, and the arrivals at the outputs
+  # without port loads.
+  variable clock_slews
+  set clock_sources [clock_ports $clocks]
+  foreach slew $clock_slews {
+    if { $slew == $view_slew } {
+      continue
+    }
+    set_input_transition $slew $clock_sources
+    measure_inputs clock@$slew $inputs
+    measure_outputs clock@$slew "" $outputs $clocks
+  }
+  set_input_transition $view_slew $clock_sources
   unset_timing_derate
   measure plain $inputs $outputs $clocks
+  if { ![info exists ::view_derate_calls] } {
+    error "the session recorded no set_timing_derate calls (::view_derate_calls;\
+ flow/lib/abstract.tcl)"
+  }
+  foreach call $::view_derate_calls {
+    ::msm_view_set_timing_derate {*}$call
+  }
+  # The arrivals and transitions at the outputs at each external load, with
+  # the derates. The timer keeps a net's reduced parasitics when a port's
+  # load changes (OpenSTA 3.1: the arrival at a port behind a 1.5 kOhm wire
+  # stayed at its 5 fF value for loads of 0 to 10 fF), so the parasitics are
+  # read again at each load (::view_spef, flow/lib/abstract.tcl).
+  variable output_loads
+  if { [llength $output_loads] } {
+    # ::view_spef "": a design without parasitics, nothing to read again.
+    if { ![info exists ::view_spef] || ($::view_spef ne "" && ![file exists $::view_spef]) } {
+      error "no parasitics to read again at each output load (::view_spef)"
+    }
+    foreach load $output_loads {
+      set_load -pin_load $load $outputs
+      set_load -wire_load 0 $outputs
+      if { $::view_spef ne "" } {
+        read_spef $::view_spef
+      }
+      measure_outputs load@$load "" $outputs $clocks
+      output_slews $load $outputs
+    }
+  }
+  # Through the SDC's driving cells, with the derates (last).
+  driven $inputs
 
   set fh [open $out.tmp w]
   puts $fh "# Written by flow/lib/handoff_view_figures.tcl in the session of flow/lib/abstract.tcl\
@@ -214,8 +432,10 @@ proc view_figures::run { } {
   foreach pin [lsort [array names loads]] {
     puts $fh [join [list load $pin [format %.5f $loads($pin)]] "\t"]
   }
-  variable view_slew
   puts $fh [join [list view_slew $view_slew] "\t"]
+  foreach slew $clock_slews {
+    puts $fh [join [list clock_slew $slew] "\t"]
+  }
   foreach key [lsort [dict keys $figures]] {
     set entry [dict get $figures $key]
     set values {}
@@ -224,11 +444,28 @@ proc view_figures::run { } {
     }
     puts $fh [join [concat $key $values] "\t"]
     incr count
-    foreach phase [lsort -dictionary [dict keys $entry derated@*]] {
-      set slew [lindex [split $phase @] 1]
-      puts $fh [join [concat input_slew [lrange $key 1 end] $slew [format %.5f [dict get $entry $phase]]] "\t"]
+    foreach phase [lsort -dictionary [dict keys $entry *@*]] {
+      lassign [split $phase @] kind point
+      set value [format %.5f [dict get $entry $phase]]
+      set words [lrange $key 1 end]
+      switch -- $kind {
+        derated { set words [concat input_slew $words $point $value] }
+        clock { set words [concat [lindex $key 0]_clock $words $point $value] }
+        load { set words [concat output_load $words $point $value] }
+        default { error "figure phase $phase" }
+      }
+      puts $fh [join $words "\t"]
       incr count
     }
+    if { [dict exists $entry driven] } {
+      puts $fh [join [concat input_driven [lrange $key 1 end] [format %.5f [dict get $entry driven]]] "\t"]
+      incr count
+    }
+  }
+  variable rows
+  foreach r $rows {
+    puts $fh [join $r "\t"]
+    incr count
   }
   puts $fh "end"
   close $fh

@@ -20,17 +20,31 @@ transitions of view_check_slews_ps in flow/lib/abstract.tcl), each requirement i
 the constrained pin's transition (template msm_check_slew, variable_1 constrained_pin_transition;
 the related pin's, the clock's, stays at the view's own transition, view_slew_ps); its value at
 the view's transition is the derated figure measured there.
-A clock-to-output table keeps its load dependence and is moved by the difference between the
-figure and write_timing_model's own value there: with the SDC's load at the output (a 'load' figure),
-at the pin's capacitance plus that load, from the arrivals measured with the SDC's loads (the
-table's load dependence is the driver's at the lumped load, which leaves the routed wire's
-resistance out); without, at the pin's capacitance, from the arrivals without port loads.
+Each hold table carries its largest requirement over the data pin's transitions, and at least the
+requirement measured through the SDC's driving cell (rows 'input_driven') plus that cell's delay
+into the view's pin capacitance as a lumped load (rows 'drive'): a level above times the view's
+pin as a lumped load, which delays its arrival there more than the routed net does in flat timing.
+Where the figures have the outputs' arrivals and transitions at several external loads (rows
+'output_load' and 'output_slew', view_output_loads_ff of flow/lib/abstract.tcl), each
+clock-to-output and output transition is a table over the pin's capacitance plus those loads,
+measured (template msm_load); without them a clock-to-output table keeps write_timing_model's load
+dependence (the driver's at the lumped load, which leaves the routed wire's resistance out) and is
+moved by the difference between the figure and write_timing_model's own value there: with the
+SDC's load at the output (a 'load' figure), at the pin's capacitance plus that load; without, at
+the pin's capacitance. Where the figures have the setup, hold and clock-to-output at several clock
+transitions (rows 'clock_slew', 'input_clock' and 'output_clock', view_clock_slews_ps), the tables
+get a second axis, the clock pin's transition (templates msm_check_slew2, related_pin_transition;
+msm_clock_load, input_net_transition by load): each value moved by the figure's change between
+the view's clock transition and that one, measured at the view's data transition and without
+port loads.
 
 It stops (exit 1) when an arc of the view has no figure, when a plain figure differs from the
 view's value by more than the tolerance (then the two measured different things), when a figure
 names an arc that the view does not have, when a derated margin is smaller than its plain one, or
 when an earliest clock-to-output exceeds the latest, or when a requirement lacks a figure at one
-of the tables' transitions. ``check`` reads an early and a late view
+of the tables' transitions, loads or clock transitions, when an arrival measured at the SDC's load
+among the loads differs from the one measured with the SDC's loads, or when a kind of figure that
+--require names is absent (make handoff requires all three: load_tables, clock_slews, driven). ``check`` reads an early and a late view
 back and checks the pair (the same checks in both, the same cell and pins, early clock-to-output
 at most the late one, distinct library names).
 """
@@ -52,6 +66,20 @@ OUTPUT_TYPES = {"rising_edge": "rise", "falling_edge": "fall"}
 # view_slew_ps of flow/lib/abstract.tcl), at which a table equals the plain view's figure.
 CHECK_TEMPLATE = "msm_check_slew"
 VIEW_SLEW = 20.0
+
+
+# Rows of the figures file beside 'input', 'output', 'input_slew', 'load' and 'view_slew', with
+# their word counts: the outputs' arrivals and transitions at the external loads of the tables,
+# the clock transitions and the figures there, and the inputs through the SDC's driving cell.
+EXTRA_ROWS = {"output_load": 8, "output_slew": 6, "clock_slew": 2, "input_clock": 8,
+              "output_clock": 8, "input_driven": 7, "drive": 5}
+# Templates of the tables: setup and hold over the data pin's and the clock pin's transition,
+# clock-to-output over the clock pin's transition and the load, output transition over the load.
+CHECK2_TEMPLATE = "msm_check_slew2"
+CLOCK_LOAD_TEMPLATE = "msm_clock_load"
+LOAD_TEMPLATE = "msm_load"
+# What the hand-off requires of the figures (handoff_views.py write --require ...).
+REQUIREMENTS = ("load_tables", "clock_slews", "driven")
 
 
 class ViewError(Exception):
@@ -89,6 +117,22 @@ def read_figures(text: str, source: str = "figures") -> dict[tuple, tuple[float,
                 figures[tuple(words[:6]) + (float(words[6]),)] = (float(words[7]), None)
             except ValueError as error:
                 raise ViewError(f"{source}:{number}: not a number: {words[6:]}") from error
+            continue
+        if words[0] in EXTRA_ROWS and len(words) == EXTRA_ROWS[words[0]]:
+            try:
+                if words[0] == "clock_slew":
+                    figures[("clock_slew", float(words[1]))] = (float(words[1]), None)
+                elif words[0] == "drive":
+                    figures[("drive", words[1], words[2])] = (float(words[3]), float(words[4]))
+                elif words[0] == "output_slew":
+                    figures[("output_slew", words[1], words[2], words[3], float(words[4]))] = (
+                        float(words[5]), None)
+                elif words[0] == "input_driven":
+                    figures[tuple(words[:6])] = (float(words[6]), None)
+                else:
+                    figures[tuple(words[:6]) + (float(words[6]),)] = (float(words[7]), None)
+            except ValueError as error:
+                raise ViewError(f"{source}:{number}: not a number: {words[1:]}") from error
             continue
         if words[0] == "load" and len(words) == 3:
             try:
@@ -147,10 +191,14 @@ class Arc:
     index: list[float] = field(default_factory=list)
     values: list[float] = field(default_factory=list)
     capacitance: float | None = None
+    lines: list[int] = field(default_factory=list)   # every line of the group, header to '}'
+    index2: list[float] = field(default_factory=list)
 
 
-def liberty_arcs(lines: list[str]) -> tuple[list[Arc], dict[str, float], str]:
-    """The check and clock-to-output values of a write_timing_model view, the pins'
+def liberty_arcs(lines: list[str], transitions: bool = False
+                 ) -> tuple[list[Arc], dict[str, float], str]:
+    """The check and clock-to-output values of a write_timing_model view (with TRANSITIONS, the
+    output transitions of the clock-to-output arcs too, kind 'output_slew'), the pins'
     capacitances, and its cell name."""
     cell = None
     arcs: list[Arc] = []
@@ -160,6 +208,8 @@ def liberty_arcs(lines: list[str]) -> tuple[list[Arc], dict[str, float], str]:
     timing_type = None
     group = None
     index: list[float] = []
+    index2: list[float] = []
+    pending: Arc | None = None
     header = -1
     for number, line in enumerate(lines):
         s = line.strip()
@@ -192,24 +242,39 @@ def liberty_arcs(lines: list[str]) -> tuple[list[Arc], dict[str, float], str]:
         if m:
             group = m.group(1)
             index = []
+            index2 = []
             header = number
+            pending = None
             continue
-        if s.startswith("index_1("):
+        if group is not None and s.startswith("index_1("):
             index = numbers(s.split("(", 1)[1])
+            continue
+        if group is not None and s.startswith("index_2("):
+            index2 = numbers(s.split("(", 1)[1])
             continue
         if s.startswith("values(") and group is not None:
             values = numbers(s.split("(", 1)[1])
             if timing_type in CHECK_TYPES and group in ("rise_constraint", "fall_constraint"):
                 edge, check = CHECK_TYPES[timing_type]
-                arcs.append(Arc(pin, related, edge, "input", check, group.split("_")[0], number,
-                                header, index, values))
+                pending = Arc(pin, related, edge, "input", check, group.split("_")[0], number,
+                              header, index, values, index2=index2)
             elif timing_type in OUTPUT_TYPES and group in ("cell_rise", "cell_fall"):
-                arcs.append(Arc(pin, related, OUTPUT_TYPES[timing_type], "output",
-                                "clock_to_output", group.split("_")[1], number, header, index,
-                                values))
+                pending = Arc(pin, related, OUTPUT_TYPES[timing_type], "output",
+                              "clock_to_output", group.split("_")[1], number, header, index,
+                              values, index2=index2)
+            elif timing_type in OUTPUT_TYPES and transitions:
+                pending = Arc(pin, related, OUTPUT_TYPES[timing_type], "output_slew",
+                              "transition", group.split("_")[0], number, header, index, values,
+                              index2=index2)
             elif timing_type in CHECK_TYPES or timing_type in OUTPUT_TYPES:
                 if group not in ("rise_transition", "fall_transition"):
                     raise ViewError(f"line {number + 1}: group {group} in a {timing_type} arc")
+            continue
+        if group is not None and s.startswith("}"):
+            if pending is not None:
+                pending.lines = list(range(header, number + 1))
+                arcs.append(pending)
+            pending = None
             group = None
     if cell is None:
         raise ViewError("no cell in the view")
@@ -254,15 +319,70 @@ def slew_tables(figures: dict) -> tuple[list[float], dict[tuple, dict[float, flo
     return slews, tables
 
 
-def write_views(lib_text: str, figures: dict, tolerance: float, source: str
-                ) -> tuple[dict[str, str], list[str]]:
-    """The early and the late view's text, and a summary."""
+def rows_text(rows: list[list[float]]) -> str:
+    return ", ".join(f'"{",".join(f"{v:.5f}" for v in row)}"' for row in rows)
+
+
+def group_text(header: str, template: str, index1: list[float], index2: list[float] | None,
+               rows: list[list[float]]) -> str:
+    """A table group (rise_constraint, cell_rise, ...) with its template, index and values: one
+    row of values for each point of index_1, over index_2 (a single row without index_2)."""
+    indent = header[:len(header) - len(header.lstrip())]
+    name = header.strip().split("(", 1)[0]
+    text = [f"{indent}{name}({template}) {{", f'{indent}  index_1("{index_text(index1)}");']
+    if index2 is not None:
+        text.append(f'{indent}  index_2("{index_text(index2)}");')
+    text.append(f"{indent}  values({rows_text(rows)});")
+    text.append(f"{indent}}}")
+    return "\n".join(text)
+
+
+def templates(slews: list[float], clock_slews: list[float], loads: list[float]) -> str:
+    """The library-level templates of the tables that the figures give."""
+    text = []
+    if slews and clock_slews:
+        text.append(f"  lu_table_template({CHECK2_TEMPLATE}) {{\n"
+                    f"    variable_1 : constrained_pin_transition;\n"
+                    f"    variable_2 : related_pin_transition;\n"
+                    f'    index_1("{index_text(slews)}");\n'
+                    f'    index_2("{index_text(clock_slews)}");\n'
+                    f"  }}")
+    elif slews:
+        text.append(check_template(slews))
+    if loads:
+        if clock_slews:
+            text.append(f"  lu_table_template({CLOCK_LOAD_TEMPLATE}) {{\n"
+                        f"    variable_1 : input_net_transition;\n"
+                        f"    variable_2 : total_output_net_capacitance;\n"
+                        f'    index_1("{index_text(clock_slews)}");\n'
+                        f'    index_2("{index_text(loads)}");\n'
+                        f"  }}")
+        text.append(f"  lu_table_template({LOAD_TEMPLATE}) {{\n"
+                    f"    variable_1 : total_output_net_capacitance;\n"
+                    f'    index_1("{index_text(loads)}");\n'
+                    f"  }}")
+    return "\n".join(text)
+
+
+def kinds(figures: dict, kind: str) -> dict[tuple, float]:
+    return {k: v[0] for k, v in figures.items() if k[0] == kind}
+
+
+def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
+                require: tuple[str, ...] = ()) -> tuple[dict[str, str], list[str]]:
+    """The early and the late view's text, and a summary. REQUIRE names figures that must be there
+    (REQUIREMENTS): the outputs at several loads, the clock transitions, the inputs through the
+    driving cell."""
     lines = lib_text.split("\n")
-    arcs, _, cell = liberty_arcs(lines)
+    arcs, _, cell = liberty_arcs(lines, transitions=True)
+    slew_arcs = {(a.pin, a.clock, a.edge, a.rf): a for a in arcs if a.kind == "output_slew"}
+    arcs = [a for a in arcs if a.kind != "output_slew"]
     if not arcs:
         raise ViewError("the view has no setup, hold or clock-to-output value")
-    out = {role: list(lines) for role in ROLES}
-    used = set(k for k in figures if k[0] in ("input_slew", "view_slew"))
+    out: dict[str, list[str | None]] = {role: list(lines) for role in ROLES}
+    extra_kinds = ("input_slew", "view_slew", "clock_slew", "input_clock", "output_clock",
+                   "output_load", "output_slew", "input_driven", "drive")
+    used = set(k for k in figures if k[0] in extra_kinds)
     problems = []
     slews, tables = slew_tables(figures)
     extra_tables = sorted(set(tables) - {("input", a.pin, a.rf, a.clock, a.edge, a.check)
@@ -270,7 +390,28 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
     if extra_tables:
         problems.append(f"{len(extra_tables)} table(s) for arcs the view does not have, first "
                         f"{' '.join(extra_tables[0])}")
-    shifts = {"setup": [], "hold": [], "late": [], "early": []}
+    view_slew = figures[("view_slew",)][0] if ("view_slew",) in figures else VIEW_SLEW
+    clock_slews = sorted({k[1] for k in figures if k[0] == "clock_slew"})
+    if clock_slews and view_slew not in clock_slews:
+        clock_slews = sorted(clock_slews + [view_slew])
+    input_clock = kinds(figures, "input_clock")
+    output_clock = kinds(figures, "output_clock")
+    output_load = kinds(figures, "output_load")
+    output_slew = kinds(figures, "output_slew")
+    loads = sorted({k[6] for k in output_load})
+    driven = kinds(figures, "input_driven")
+    drive = {k[1:]: v for k, v in figures.items() if k[0] == "drive"}
+    for name, present in (("load_tables", bool(loads)), ("clock_slews", bool(clock_slews)),
+                          ("driven", bool(driven) and bool(drive))):
+        if name in require and not present:
+            problems.append(f"no figures for {name.replace('_', ' ')}")
+    shifts = {"setup": [], "hold": [], "late": [], "early": [], "hold_drive": []}
+
+    def replace(role: str, arc: Arc, text: str) -> None:
+        out[role][arc.lines[0]] = text
+        for number in arc.lines[1:]:
+            out[role][number] = None
+
     for arc in arcs:
         where = f"{arc.pin} {arc.rf} ({arc.check} against {arc.clock} {arc.edge})"
         if arc.kind == "input":
@@ -291,28 +432,58 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
                 problems.append(f"{where}: derated {derated:.2f} below plain {plain:.2f}")
             shifts[arc.check].append(derated - view)
             if not slews:
-                for role in ROLES:
-                    out[role][arc.line] = values_line(lines[arc.line], [derated])
-                continue
-            table = tables.get(key, {})
-            missing = [s for s in slews if s not in table]
-            if missing:
-                problems.append(f"{where}: no figure at {missing[0]:g} ps")
-                continue
-            indent = lines[arc.line][:len(lines[arc.line]) - len(lines[arc.line].lstrip())]
-            row = [table[s] for s in slews]
+                row = [derated]
+            else:
+                table = tables.get(key, {})
+                missing = [x for x in slews if x not in table]
+                if missing:
+                    problems.append(f"{where}: no figure at {missing[0]:g} ps")
+                    continue
+                row = [table[x] for x in slews]
             if arc.check == "hold":
                 # Hold keeps its largest requirement over the measured transitions at
                 # every transition. A slower edge delays the early data and lowers the
                 # measured hold requirement, but at the top's grid_dr_ready flat timing
                 # did not fall with it (the table made the view 6.2 ps kinder there at
                 # SS, make flat-views at 5a25c07), so the view takes no such credit.
-                row = [max(row)] * len(row)
+                largest = max(row)
+                # Through the SDC's driving cell: the margin from the driving cell's input
+                # plus that cell's delay into the view's pin capacitance, which the level
+                # above counts before the requirement (the pin is a lumped load there).
+                if driven or drive:
+                    if ("input_driven",) + key[1:] not in driven or (arc.pin, arc.rf) not in drive:
+                        problems.append(f"{where}: no figure through the driving cell")
+                        continue
+                    through = driven[("input_driven",) + key[1:]] + drive[(arc.pin, arc.rf)][0]
+                    shifts["hold_drive"].append(through - largest)
+                    largest = max(largest, through)
+                row = [largest] * len(row)
+            if clock_slews:
+                deltas = []
+                for c in clock_slews:
+                    if c == view_slew:
+                        deltas.append(0.0)
+                        continue
+                    k = ("input_clock",) + key[1:] + (c,)
+                    if k not in input_clock:
+                        problems.append(f"{where}: no figure at the clock transition {c:g} ps")
+                        break
+                    deltas.append(input_clock[k] - derated)
+                if len(deltas) != len(clock_slews):
+                    continue
+                rows = [[v + d for d in deltas] for v in row]
+                text = group_text(lines[arc.header], CHECK2_TEMPLATE if slews else CHECK2_TEMPLATE,
+                                  slews or [view_slew], clock_slews, rows)
+                for role in ROLES:
+                    replace(role, arc, text)
+                continue
+            if not slews:
+                for role in ROLES:
+                    out[role][arc.line] = values_line(lines[arc.line], row)
+                continue
+            text = group_text(lines[arc.header], CHECK_TEMPLATE, slews, None, [row])
             for role in ROLES:
-                out[role][arc.header] = re.sub(r"\(\s*scalar\s*\)", f"({CHECK_TEMPLATE})",
-                                               lines[arc.header])
-                out[role][arc.line] = (f'{indent}index_1("{index_text(slews)}");\n'
-                                       + values_line(lines[arc.line], row))
+                replace(role, arc, text)
         else:
             keys = {role: ("output", arc.pin, arc.rf, arc.clock, arc.edge, role) for role in ROLES}
             missing = [k for k in keys.values() if k not in figures]
@@ -335,6 +506,7 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
             # capacitance plus that load, the net's load at the level above.
             anchor, at = {"early": early, "late": late}, arc.capacitance
             sdc_keys = {role: keys[role][:5] + (f"{role}_sdc_load",) for role in ROLES}
+            sdc_load = None
             if ("load", arc.pin) in figures:
                 missing = [k for k in sdc_keys.values() if k not in figures]
                 if missing:
@@ -342,34 +514,92 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
                     continue
                 used.update(sdc_keys.values())
                 used.add(("load", arc.pin))
-                at = arc.capacitance + figures[("load", arc.pin)][0]
+                sdc_load = figures[("load", arc.pin)][0]
+                at = arc.capacitance + sdc_load
                 anchor = {role: figures[sdc_keys[role]][0] for role in ROLES}
                 if anchor["early"] > anchor["late"] + tolerance:
                     problems.append(f"{where}: earliest {anchor['early']:.2f} after the latest "
                                     f"{anchor['late']:.2f} at the SDC's load")
-            here = lookup(arc.index, arc.values, at)
+            if not loads:
+                here = lookup(arc.index, arc.values, at)
+                for role in ROLES:
+                    shifts[role].append(anchor[role] - here)
+                    out[role][arc.line] = values_line(lines[arc.line],
+                                                      [v + anchor[role] - here for v in arc.values])
+                continue
+            # The arrivals measured at each external load: the table over the pin's capacitance
+            # plus the load, and the port's transitions there.
+            index = [arc.capacitance + x for x in loads]
+            slew_arc = slew_arcs.get((arc.pin, arc.clock, arc.edge, arc.rf))
+            if slew_arc is None:
+                problems.append(f"{where}: no output transition table")
+                continue
+            rows_by_role = {}
+            slews_by_role = {}
             for role in ROLES:
-                shifts[role].append(anchor[role] - here)
-                out[role][arc.line] = values_line(lines[arc.line],
-                                                  [v + anchor[role] - here for v in arc.values])
+                values = [output_load.get(("output_load",) + keys[role][1:] + (x,)) for x in loads]
+                transitions = [output_slew.get(("output_slew", arc.pin, arc.rf, role, x))
+                               for x in loads]
+                if None in values or None in transitions:
+                    problems.append(f"{where}: no {role} figure at every load")
+                    break
+                if sdc_load is not None and sdc_load in loads:
+                    measured = values[loads.index(sdc_load)]
+                    if abs(measured - anchor[role]) > max(tolerance, 0.05):
+                        problems.append(f"{where}: the {role} arrival at the SDC's load "
+                                        f"{measured:.2f} differs from the figure with its loads "
+                                        f"{anchor[role]:.2f}")
+                rows_by_role[role] = values
+                slews_by_role[role] = transitions
+                shifts[role].append(lookup(index, values, at) - lookup(arc.index, arc.values, at))
+            if len(rows_by_role) != len(ROLES):
+                continue
+            for role in ROLES:
+                values = rows_by_role[role]
+                if clock_slews:
+                    deltas = []
+                    for c in clock_slews:
+                        if c == view_slew:
+                            deltas.append(0.0)
+                            continue
+                        k = ("output_clock",) + keys[role][1:] + (c,)
+                        if k not in output_clock:
+                            problems.append(f"{where}: no {role} figure at the clock transition "
+                                            f"{c:g} ps")
+                            break
+                        deltas.append(output_clock[k] - figures[keys[role]][0])
+                    if len(deltas) != len(clock_slews):
+                        break
+                    text = group_text(lines[arc.header], CLOCK_LOAD_TEMPLATE, clock_slews, index,
+                                      [[v + d for v in values] for d in deltas])
+                else:
+                    text = group_text(lines[arc.header], LOAD_TEMPLATE, index, None, [values])
+                replace(role, arc, text)
+                replace(role, slew_arc, group_text(lines[slew_arc.header], LOAD_TEMPLATE, index,
+                                                   None, [slews_by_role[role]]))
     # An output without clock-to-output arcs (one that no register reaches) has a load and
-    # no other figure.
+    # no other figure; the transitions and the drive figures of pins that have no arc of
+    # their kind are not used.
     extra = sorted(k for k in figures if k not in used and k[0] != "load")
     if extra:
         problems.append(f"{len(extra)} figure(s) for arcs the view does not have, first "
-                        f"{' '.join(extra[0])}")
+                        f"{' '.join(str(w) for w in extra[0])}")
     if problems:
         raise ViewError(f"{len(problems)} problem(s): " + "; ".join(problems[:6]))
-    if slews:
+    template_text = templates(slews if (slews or clock_slews) else [],
+                              clock_slews, loads)
+    if clock_slews and not slews:
+        template_text = templates([view_slew], clock_slews, loads)
+    if template_text:
         cell_line = next((i for i, line in enumerate(lines)
                           if re.match(r'\s*cell\s*\(', line)), None)
         if cell_line is None:
             raise ViewError("no cell statement")
         for role in ROLES:
-            out[role][cell_line] = check_template(slews) + "\n" + out[role][cell_line]
+            out[role][cell_line] = template_text + "\n" + out[role][cell_line]
     texts = {}
     for role in ROLES:
-        body = "\n".join(out[role])
+        body = "\n".join(line for line in out[role] if line is not None)
         body, count = re.subn(r"^library\s*\(\s*\"?[^)\"]+\"?\s*\)",
                               f"library ({cell}_{role})", body, count=1, flags=re.M)
         if count != 1:
@@ -383,10 +613,11 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str
                 f"time the cell without\n   cell delay derates of the level above. */\n")
         texts[role] = head + body
     summary = []
+    names = {"hold_drive": "hold through the driving cell against the tables' largest"}
     for name, values in shifts.items():
         if values:
-            summary.append(f"{name} {len(values)} values, moved by {min(values):+.1f} to "
-                           f"{max(values):+.1f} ps")
+            summary.append(f"{names.get(name, name)} {len(values)} values, moved by "
+                           f"{min(values):+.1f} to {max(values):+.1f} ps")
     return texts, summary
 
 
@@ -447,76 +678,110 @@ def strip_header(text: str) -> str:
     return text
 
 
-def as_scalars(text: str, view_slew: float = VIEW_SLEW) -> str:
-    """A view's text with its setup and hold tables (template CHECK_TEMPLATE) written as scalars,
-    their values at the view's own input transition, and without the template: as the view would
-    be with figures at that transition alone."""
+def lookup2(index1: list[float], index2: list[float], values: list[float], x: float,
+            y: float) -> float:
+    """A two-axis table (values row by row over index_2, one row for each point of index_1) at
+    (x, y), linear in each axis and extrapolated beyond the ends, as OpenSTA looks it up; a
+    one-axis table (no index_2) at x."""
+    if not index2:
+        return lookup(index1, values, x)
+    if len(values) != len(index1) * len(index2):
+        raise ViewError(f"a table of {len(index1)} x {len(index2)} points with {len(values)} values")
+    rows = [lookup(index2, values[i * len(index2):(i + 1) * len(index2)], y)
+            for i in range(len(index1))]
+    return lookup(index1, rows, x)
+
+
+def skeleton(text: str) -> list[tuple[int, str]]:
+    """A view's lines without what the pair writes differently from the plain view: the
+    library statement's name, the tables' templates of this script, and inside the setup, hold
+    and clock-to-output arcs each table's template, index and values (the group's name stays);
+    each line with its number."""
+    out: list[tuple[int, str]] = []
     lines = text.split("\n")
-    out: list[str] = []
+    templates_of_script = (CHECK_TEMPLATE, CHECK2_TEMPLATE, CLOCK_LOAD_TEMPLATE, LOAD_TEMPLATE)
     skip_template = False
-    index: list[float] | None = None
-    for line in lines:
+    timing_type = None
+    in_group = False
+    for number, line in enumerate(lines, 1):
         s = line.strip()
-        if re.match(rf"lu_table_template\(\s*{CHECK_TEMPLATE}\s*\)", s):
+        m = re.match(r"lu_table_template\(\s*(\w+)\s*\)", s)
+        if m and m.group(1) in templates_of_script:
             skip_template = True
         if skip_template:
             if s == "}":
                 skip_template = False
             continue
-        if re.match(rf"(rise|fall)_constraint\(\s*{CHECK_TEMPLATE}\s*\)", s):
-            out.append(line.replace(f"({CHECK_TEMPLATE})", "(scalar)"))
-            index = []
+        if re.match(r"library\s*\(", s):
+            out.append((number, "library"))
             continue
-        if index is not None and s.startswith("index_1("):
-            index = numbers(s.split("(", 1)[1])
+        if s.startswith("timing()"):
+            timing_type = None
+        m = re.match(r"timing_type\s*:\s*(\w+)", s)
+        if m:
+            timing_type = m.group(1)
+        m = re.match(r"(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|"
+                     r"fall_transition)\s*\(", s)
+        if m and (timing_type in CHECK_TYPES or timing_type in OUTPUT_TYPES):
+            out.append((number, m.group(1)))
+            in_group = True
             continue
-        if index is not None and s.startswith("values("):
-            values = numbers(s.split("(", 1)[1])
-            out.append(values_line(line, [lookup(index, values, view_slew)]))
-            index = None
+        if in_group:
+            if s == "}":
+                in_group = False
+                out.append((number, s))
             continue
-        out.append(line)
-    return "\n".join(out)
+        out.append((number, line))
+    return out
 
 
 def check_plain_pair(plain_text: str, early_text: str, late_text: str,
-                     tolerance: float = 0.01) -> list[str]:
+                     tolerance: float = 0.01, view_slew: float = VIEW_SLEW) -> list[str]:
     """Faults of an early and late view pair against the plain view kept beside it (empty when the
-    pair was written from that plain view): every line equal but the library statement and the
-    values of the check and clock-to-output arcs, and each setup and hold value of the pair at
-    least the plain view's (the derates only add margin); a setup or hold table of the pair at its
-    value at the view's own input transition (as_scalars)."""
+    pair was written from that plain view): every line equal but the library statement, the
+    templates of this script and the tables of the check and clock-to-output arcs, and each setup
+    and hold value of the pair, at the view's own transition of the data and the clock pin, at
+    least the plain view's (the derates only add margin)."""
     faults = []
-    plain_lines = plain_text.split("\n")
     try:
-        plain_arcs, _, _ = liberty_arcs(plain_lines)
+        plain_arcs, _, _ = liberty_arcs(plain_text.split("\n"))
     except ViewError as error:
         return [f"the plain view: {error}"]
-    moved = {arc.line: arc for arc in plain_arcs}
+    plain_skeleton = skeleton(plain_text)
+    key = lambda a: (a.pin, a.clock, a.edge, a.check, a.rf)
     for role, text in (("early", early_text), ("late", late_text)):
-        lines = as_scalars(strip_header(text)).split("\n")
-        if len(lines) != len(plain_lines):
-            faults.append(f"the {role} view has {len(lines)} lines, the plain view {len(plain_lines)}")
+        body = strip_header(text)
+        pair_skeleton = skeleton(body)
+        other = [n for (n, a), (_, b) in zip(plain_skeleton, pair_skeleton) if a != b]
+        if len(pair_skeleton) != len(plain_skeleton):
+            first = other[0] if other else min(len(plain_skeleton), len(pair_skeleton))
+            faults.append(f"the {role} view differs from the plain view outside the check and "
+                          f"clock-to-output values, first at line {first} (the {role} view has "
+                          f"{len(pair_skeleton)} such lines, the plain view {len(plain_skeleton)})")
             continue
-        other = []
-        for number, (a, b) in enumerate(zip(plain_lines, lines)):
-            if a == b:
-                continue
-            if re.match(r"\s*library\s*\(", a) and re.match(r"\s*library\s*\(", b):
-                continue
-            arc = moved.get(number)
-            if arc is None or not b.strip().startswith("values("):
-                other.append(number + 1)
-                continue
-            if arc.kind == "input":
-                value = numbers(b.split("(", 1)[1])
-                if len(value) != 1 or value[0] < arc.values[0] - tolerance:
-                    faults.append(f"{arc.pin} {arc.check} {arc.rf} against {arc.clock} {arc.edge}: "
-                                  f"{value} in the {role} view, below the plain view's "
-                                  f"{arc.values[0]:.2f}")
         if other:
             faults.append(f"the {role} view differs from the plain view outside the check and "
                           f"clock-to-output values, first at line {other[0]} ({len(other)} lines)")
+        try:
+            pair_arcs = {key(a): a for a in liberty_arcs(body.split("\n"))[0]}
+        except ViewError as error:
+            faults.append(f"the {role} view: {error}")
+            continue
+        for arc in plain_arcs:
+            if arc.kind != "input":
+                continue
+            mine = pair_arcs.get(key(arc))
+            if mine is None:
+                faults.append(f"{arc.pin} {arc.check} {arc.rf} against {arc.clock} {arc.edge}: "
+                              f"not in the {role} view")
+                continue
+            index1 = mine.index or [view_slew]
+            value = lookup2(index1, mine.index2, mine.values, view_slew, view_slew) \
+                if mine.index else mine.values[0]
+            if value < arc.values[0] - tolerance:
+                faults.append(f"{arc.pin} {arc.check} {arc.rf} against {arc.clock} {arc.edge}: "
+                              f"[{value}] in the {role} view, below the plain view's "
+                              f"{arc.values[0]:.2f}")
     return faults
 
 
@@ -529,6 +794,8 @@ def main(argv: list[str] | None = None) -> int:
     p.add_argument("--early", type=Path, required=True)
     p.add_argument("--late", type=Path, required=True)
     p.add_argument("--tolerance", type=float, default=0.01, help="plain figure against the view, ps")
+    p.add_argument("--require", default="",
+                   help=f"figures that must be there: some of {' '.join(REQUIREMENTS)}")
     p = sub.add_parser("check")
     p.add_argument("--early", type=Path, required=True)
     p.add_argument("--late", type=Path, required=True)
@@ -536,8 +803,12 @@ def main(argv: list[str] | None = None) -> int:
     try:
         if args.command == "write":
             figures = read_figures(args.figures.read_text(), str(args.figures))
+            require = tuple(args.require.split())
+            unknown = [r for r in require if r not in REQUIREMENTS]
+            if unknown:
+                raise ViewError(f"--require: unknown {' '.join(unknown)}")
             texts, summary = write_views(args.lib.read_text(), figures, args.tolerance,
-                                         args.lib.name)
+                                         args.lib.name, require)
             for role, path in (("early", args.early), ("late", args.late)):
                 path.parent.mkdir(parents=True, exist_ok=True)
                 tmp = path.with_name(path.name + ".tmp")

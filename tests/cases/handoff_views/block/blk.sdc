@@ -6,6 +6,7 @@ set_clock_uncertainty -hold 5 [get_clocks clk]
 set_input_delay -clock clk 200 [get_ports {d r}]
 set_output_delay -clock clk 200 [get_ports q]
 set_load 4 [get_ports q]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {d r}]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

@@ -1,7 +1,9 @@
 # The small block's view session (OpenSTA), as flow/lib/abstract.tcl writes a level's view: the
-# block's SDC, a 20 ps input transition, write_timing_model, then flow/lib/handoff_view_figures.tcl
-# in the same session, which also measures the setup and hold at the transitions of
-# view_check_slews_ps. Settings from the environment: HV_LIBS (Liberty files), HV_CASE (this
+# block's SDC (its driving cells recorded and left out, its derates recorded), a 20 ps input
+# transition, write_timing_model, then flow/lib/handoff_view_figures.tcl in the same session, which
+# also measures the setup and hold at the transitions of view_check_slews_ps and
+# view_clock_slews_ps, the outputs at the loads of view_output_loads_ff, and the inputs through
+# the driving cells. Settings from the environment: HV_LIBS (Liberty files), HV_CASE (this
 # folder), HV_OUT (output folder), HV_ROOT (the repository); MSM_VIEW_FIGURES, DESIGN_NAME
 # and CORNERS as handoff_view_figures.tcl reads them.
 foreach lib $::env(HV_LIBS) {
@@ -9,9 +11,28 @@ foreach lib $::env(HV_LIBS) {
 }
 read_verilog $::env(HV_CASE)/blk.v
 link_design blk
+# As flow/lib/abstract.tcl: the SDC's driving cells left out and kept, its derates kept.
+set ::view_driving_cells {}
+set ::view_derate_calls {}
+rename ::set_driving_cell ::hv_set_driving_cell
+proc ::set_driving_cell { args } {
+  lappend ::view_driving_cells $args
+}
+rename ::set_timing_derate ::msm_view_set_timing_derate
+proc ::set_timing_derate { args } {
+  lappend ::view_derate_calls $args
+  uplevel 1 [list ::msm_view_set_timing_derate {*}$args]
+}
 read_sdc $::env(HV_CASE)/blk.sdc
+rename ::set_driving_cell {}
+rename ::hv_set_driving_cell ::set_driving_cell
 set view_slew_ps 20
 set_input_transition $view_slew_ps [all_inputs]
 set view_check_slews_ps { 10 20 40 80 160 320 }
+set view_clock_slews_ps { 10 20 40 80 160 320 }
+set view_output_loads_ff { 0 5 10 20 40 80 }
+# No parasitics: the loads need no second reading.
+set ::view_spef ""
+report_worst_slack -max -digits 1
 write_timing_model -library_name blk $::env(HV_OUT)/blk.lib
 source $::env(HV_ROOT)/flow/lib/handoff_view_figures.tcl
