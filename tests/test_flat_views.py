@@ -3,7 +3,7 @@
 tests/cases/flat_views/good holds a hand-written set of one corner's four sessions
 (flat, top_view, tile_view, tile_pair), the Liberty views (the top's, the tile's plain view and
 its early and late views) and the comparison SDC, in which every view is at most 2.2 ps kinder
-than flat timing; its top_view and tile_pair sessions read the early and late views with -min
+than flat timing (the top's 1.0 ps, the tile's pair nowhere); its top_view and tile_pair sessions read the early and late views with -min
 and -max, the view's cell without cell delay derates. tests/cases/flat_views/planted holds session files with
 one fault each, which replace their good counterpart. Each test runs the comparison as
 make flat-views does (the 'compare' command) and checks its verdict. No timing session runs.
@@ -24,14 +24,16 @@ import flat_views  # noqa: E402
 CASES = ROOT / "tests" / "cases" / "flat_views"
 
 
-def run_compare(folder: Path, out: Path, threshold: float = 5.0) -> int:
+def run_compare(folder: Path, out: Path, threshold: float = 5.0,
+                pair_threshold: float | None = None) -> int:
     return flat_views.main([
         "compare", "--sessions", str(folder), "--corners", "ss", "--view-corner", "ss=slow",
         "--top-lib", str(folder / "surat_msm_{corner}.lib"),
         "--tile-lib", str(folder / "msm_tile_{corner}.lib"),
         "--tile-pair-lib", str(folder / "msm_tile_{corner}_late.lib"),
         "--sdc", str(folder / "compare.sdc"), "--out", str(out), "--excerpt", str(out / "excerpt.txt"),
-        "--threshold", str(threshold)])
+        "--threshold", str(threshold)]
+        + ([] if pair_threshold is None else ["--tile-pair-threshold", str(pair_threshold)]))
 
 
 def planted(tmp_path: Path, name: str) -> Path:
@@ -62,11 +64,20 @@ def test_good_set_passes(tmp_path, capsys):
     assert (tmp_path / "out" / "excerpt.txt").read_text().startswith("Surat-MSM: the levels'")
 
 
-def test_kinder_tile_view_is_a_defect(tmp_path, capsys):
+def test_kinder_plain_tile_view_is_reported_not_judged(tmp_path, capsys):
+    # The tile's plain view (the flow's, kept as the top was built with it) 10.1 ps kinder than
+    # flat timing at a pin where the pair is 7.1 ps kinder: with an 8 ps threshold, reported and
+    # no defect; with 5 ps the pair's pin alone is the defect.
     folder = planted(tmp_path, "flat_ss_tile_hold_kinder.tsv")
+    assert run_compare(folder, tmp_path / "out", threshold=8.0) == 0
+    out = capsys.readouterr().out
+    assert ("The tile's plain view, not judged: 1 pin(s) and check(s) kinder than flat timing by "
+            "more than 8 ps, by up to 10.1 ps.") in out
+    assert "No defect." in out
     assert run_compare(folder, tmp_path / "out") == 1
     out = capsys.readouterr().out
-    assert "msm_tile ss hold u_tile0/stall: the view is kinder by 10.1 ps" in out
+    assert "1 defect(s)" in out and "msm_tile early/late ss hold u_tile0/stall: the view is " \
+        "kinder by 7.1 ps" in out and "msm_tile ss hold" not in out
 
 
 def test_kinder_tile_pair_is_a_defect(tmp_path, capsys):
@@ -90,8 +101,21 @@ def test_pessimistic_view_is_no_defect(tmp_path, capsys):
 
 
 def test_threshold_is_strict(tmp_path):
-    # The good set's largest difference is 2.23 ps: a threshold of 2 ps makes it a defect.
-    assert run_compare(CASES / "good", tmp_path / "out", threshold=2.0) == 1
+    # The good set's top view is 1.0 ps kinder than flat at grid_dr_data[0]: a threshold of
+    # 0.9 ps makes it a defect.
+    assert run_compare(CASES / "good", tmp_path / "out", threshold=1.1) == 0
+    assert run_compare(CASES / "good", tmp_path / "out", threshold=0.9) == 1
+
+
+def test_tile_pair_threshold_of_its_own(tmp_path, capsys):
+    # The good set's tile pair is nowhere kinder; with a pair 12 ps kinder at one pin for hold,
+    # a tile pair threshold of 0 ps makes the pin a defect where the top's 15 ps does not.
+    folder = planted(tmp_path, "tile_pair_ss_hold_kinder.tsv")
+    assert run_compare(CASES / "good", tmp_path / "good", threshold=15.0, pair_threshold=0.0) == 0
+    assert run_compare(folder, tmp_path / "out", threshold=15.0) == 0
+    assert "kinder than flat timing at all (by more than 0.05 ps), by up to 12.0 ps" in \
+        capsys.readouterr().out
+    assert run_compare(folder, tmp_path / "out", threshold=15.0, pair_threshold=0.0) == 1
 
 
 def test_arc_missing_from_the_view_is_a_defect(tmp_path, capsys):

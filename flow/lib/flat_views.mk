@@ -13,9 +13,11 @@
 #                      early and late views, as the top's view sessions of
 #                      make handoff read them),
 #                      then the tables in FV_OUT and the excerpt FV_RUNS
-#                      (flow/lib/flat_views.py); fails on a defect (a view
-#                      kinder than flat timing by more than FV_THRESHOLD ps)
-#                      or when a session's figures are missing
+#                      (flow/lib/flat_views.py); fails on a defect (a pair
+#                      of views kinder than flat timing by more than
+#                      FV_THRESHOLD ps, FV_TILE_PAIR_THRESHOLD for the tile's
+#                      pair) or when a session's figures are missing; the
+#                      tile's plain view is reported, not judged
 #   make test-flat-views   the comparison's tests on planted inputs
 #                      (tests/test_flat_views.py)
 #
@@ -51,6 +53,8 @@ FV_DESIGN_CONFIG ?= $(FV_ROOT)/flow/surat_msm/config.mk
 FV_OUT ?= $(FV_ROOT)/build/flat/views
 FV_RUNS ?= $(FV_ROOT)/runs/flat/views.txt
 FV_THRESHOLD ?= 5
+# The tile's early and late views' own threshold (ps), which the top's flow is to read.
+FV_TILE_PAIR_THRESHOLD ?= $(FV_THRESHOLD)
 FV_STA ?= sta
 FV_CPUS ?= 11-14
 FV_THREADS ?= 4
@@ -111,7 +115,7 @@ flat-views-compare: $(addprefix flat-views-,$(FV_SESSIONS))
 	  --tile-lib '$(FV_HANDOFF)/msm_tile/msm_tile_{corner}.lib' \
 	  --tile-pair-lib '$(FV_HANDOFF)/msm_tile/msm_tile_{corner}_late.lib' \
 	  --sdc $(FV_OUT)/compare.sdc --out $(FV_OUT) --excerpt $(FV_RUNS) --inputs $(FV_INPUTS) \
-	  --threshold $(FV_THRESHOLD)
+	  --threshold $(FV_THRESHOLD) --tile-pair-threshold $(FV_TILE_PAIR_THRESHOLD)
 
 test-flat-views:
 	cd $(FV_ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_flat_views.py

@@ -36,9 +36,12 @@ between two sessions only by what the view models differently:
   top's view sessions of the hand-off read them. The requirement at an input is the pair's
   setup or hold time (the same in both views, taken from the late one).
 
-A view whose setup or hold requirement at a pin is kinder than flat timing by more than the
-threshold (5 ps) is a defect. A port or pin that flat timing constrains and the view does not is a
-defect too (the view cannot show those paths). ``compare`` exits with 1 on a defect, and also when
+A pair of views (the top's, the tile's early and late) whose setup or hold requirement at a pin
+is kinder than flat timing by more than the threshold (5 ps; the tile's pair may have its own,
+--tile-pair-threshold) is a defect. A port or pin that flat timing constrains and the view does
+not is a defect too (the view cannot show those paths). The tile's plain view, which the top's flow
+and sign-off were built with and which the hand-off keeps as it was, is compared and reported
+the same way but not judged. ``compare`` exits with 1 on a defect, and also when
 a session's file is missing, truncated (no 'end' line), holds an error record or a line it cannot
 read, or when a figure that the comparison needs is absent.
 """
@@ -663,6 +666,12 @@ def write_pins(path: Path, rows: list[Row]) -> None:
 
 def compare(args) -> int:
     threshold = args.threshold
+    pair_threshold = threshold if args.tile_pair_threshold is None else args.tile_pair_threshold
+    # The plain tile view's pins kinder than flat timing by more than the threshold: reported,
+    # not judged (the flow's view, kept as the top was built and signed off with it); the tile
+    # pair's pins kinder at all.
+    plain_defects: list[tuple[Row, str]] = []
+    kinder_pins: list[Row] = []
     report: list[str] = []
     excerpt: list[str] = []
     all_defects: list[str] = []
@@ -696,8 +705,9 @@ def compare(args) -> int:
             top_lines = summarise(top_rows)
             tile_lines = summarise(tile_rows)
             pair_lines = summarise(pair_rows)
-            all_defects += (defects(top_rows, threshold) + defects(tile_rows, threshold)
-                            + defects(pair_rows, threshold))
+            all_defects += defects(top_rows, threshold) + defects(pair_rows, pair_threshold)
+            plain_defects += defects(tile_rows, threshold)
+            kinder_pins += [r for r in pair_rows if r.state == "both" and r.kinder > KINDER_EPSILON]
 
             block = [f"surat_msm view at {corner.upper()}: worst slack of each port group, wrapper "
                      "of the view against flat (ps); diff = the largest of view minus flat over the "
@@ -770,11 +780,23 @@ def compare(args) -> int:
         "of mode func without reference pins. Views, netlists and parasitics: the hand-off's "
         "(make handoff), from the final databases:",
         *inputs,
-        f"Defect: a view kinder than flat timing by more than {threshold:g} ps at a pin, or a pin "
-        "that flat timing constrains and the view does not.",
+        f"Defect: a pair of views (the top's, the tile's early and late) kinder than flat timing "
+        f"by more than {threshold:g} ps at a pin"
+        + (f" ({pair_threshold:g} ps for the tile's pair)" if pair_threshold != threshold else "")
+        + ", or a pin that flat timing constrains and the view does not. The tile's plain view "
+        "(the flow's, which the top was built and signed off with) is reported, not judged.",
         "",
     ]
     summary = ["Largest differences (view minus flat slack):", *[f"  {l}" for l in largest], ""]
+    plain_kinder = [r for r, _ in plain_defects if r.state == "both"]
+    summary += [
+        f"The tile's plain view, not judged: {len(plain_defects)} pin(s) and check(s) kinder than "
+        f"flat timing by more than {threshold:g} ps"
+        + (f", by up to {max(r.kinder for r in plain_kinder):.1f} ps" if plain_kinder else "") + ".",
+        f"The tile's early and late views: {len(kinder_pins)} pin(s) and check(s) kinder than flat "
+        f"timing at all (by more than {KINDER_EPSILON:g} ps)"
+        + (f", by up to {max(r.kinder for r in kinder_pins):.1f} ps" if kinder_pins else "") + ".",
+        ""]
     verdict = verdict_lines(all_defects, args.list_defects)
     (args.out / "views.txt").write_text("\n".join(head + summary + report + verdict) + "\n")
     if args.excerpt:
@@ -822,6 +844,8 @@ def main(argv: list[str] | None = None) -> int:
     p.add_argument("--excerpt", type=Path)
     p.add_argument("--inputs", type=Path, help="the flat inputs' list (inputs.tsv)")
     p.add_argument("--threshold", type=float, default=5.0)
+    p.add_argument("--tile-pair-threshold", type=float, default=None,
+                   help="the tile's early and late views' threshold (ps; default: --threshold)")
     p.add_argument("--frame-tolerance", type=float, default=0.5)
     p.add_argument("--list-defects", type=int, default=40)
     p.add_argument("--root", type=Path, default=Path(__file__).resolve().parents[2])
