@@ -56,6 +56,9 @@ FV_THRESHOLD ?= 5
 # The tile's early and late views' own threshold (ps), which the top's flow is to read.
 FV_TILE_PAIR_THRESHOLD ?= $(FV_THRESHOLD)
 FV_STA ?= sta
+# Paths to write beside each session's figures (sessions/SESSION.paths.txt), as
+# 'from:PORT to:PORT through:PIN' words, e.g. FV_PATHS=from:grid_dr_ready.
+FV_PATHS ?=
 FV_CPUS ?= 11-14
 FV_THREADS ?= 4
 
@@ -102,7 +105,7 @@ $(addprefix flat-views-,$(FV_SESSIONS)): flat-views-%: flat-views-prepare
 	    FV_VIEW_LIB_MAX=$(call fv_tile_lib,$(call fv_corner,$*),late) FV_VIEW_CELL=msm_tile) \
 	  $(if $(filter tile_view,$(call fv_kind,$*)),\
 	    FV_VIEW_LIB=$(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(call fv_corner,$*)).lib) \
-	  FV_WRAPPER=$(FV_OUT)/wrapper.v FV_WRAPPER_TOP=surat_msm_view \
+	  FV_WRAPPER=$(FV_OUT)/wrapper.v FV_WRAPPER_TOP=surat_msm_view FV_PATHS='$(FV_PATHS)' \
 	  taskset -c $(FV_CPUS) $(FV_STA) -no_splash -exit $(FV_ROOT)/flow/lib/flat_views.tcl \
 	  > $(FV_OUT)/sessions/$*.log 2>&1 \
 	  || { tail -n 20 $(FV_OUT)/sessions/$*.log; echo "flat-views: session $* failed"; exit 1; }; \

@@ -36,7 +36,8 @@
 # FV_VIEW_CELL (surat_msm), FV_WRAPPER (the wrapper netlist, its module
 # FV_WRAPPER_TOP); tile_view: FV_VIEW_LIB, FLAT_TOP_V, FLAT_TOP_SPEF;
 # tile_pair: FV_VIEW_LIB_MIN, FV_VIEW_LIB_MAX, FV_VIEW_CELL (msm_tile),
-# FLAT_TOP_V, FLAT_TOP_SPEF.
+# FLAT_TOP_V, FLAT_TOP_SPEF. Optional FV_PATHS: paths to write beside FV_OUT
+# (fv::paths).
 #
 # The TSV (times in ps) has one record a line, the first word its kind:
 #   port      NAME DIR setup_slack hold_slack
@@ -406,6 +407,35 @@ proc fv::flat_clock { } {
   }
 }
 
+# The paths of FV_PATHS ('from:PORT', 'to:PORT' or 'through:PIN' words), each check's worst,
+# written to FV_OUT with .paths.txt for the reader: the same paths in every session.
+proc fv::paths { } {
+  if { ![info exists ::env(FV_PATHS)] || $::env(FV_PATHS) eq "" } {
+    return
+  }
+  set f [open [file rootname $::fv::out].paths.txt w]
+  puts $f "Paths of FV_PATHS: session $::fv::kind, corner $::fv::corner (ps)."
+  foreach item $::env(FV_PATHS) {
+    lassign [split $item :] how name
+    if { $how ni { from to through } || $name eq "" } {
+      error "FV_PATHS: '$item' is not from:PORT, to:PORT or through:PIN"
+    }
+    set object [expr { $how eq "through" ? [get_pins -quiet $name] : [get_ports -quiet $name] }]
+    if { [llength $object] == 0 } {
+      puts $f "\n=== $item: not in this session's netlist"
+      continue
+    }
+    foreach min_max { max min } {
+      puts $f "\n=== $item $min_max"
+      sta::redirect_string_begin
+      report_checks -$how $object -path_delay $min_max -format full_clock_expanded \
+        -fields { slew cap input_pins } -digits 2
+      puts $f [sta::redirect_string_end]
+    }
+  }
+  close $f
+}
+
 proc fv::write { } {
   variable records
   file mkdir [file dirname $::fv::out]
@@ -448,6 +478,7 @@ if { [catch {
       error "FV_KIND is '$::fv::kind', not flat, top_view, tile_view or tile_pair"
     }
   }
+  fv::paths
 } message options] } {
   puts stderr [dict get $options -errorinfo]
   fv::record error $message
