@@ -392,7 +392,9 @@ proc view_figures::run { } {
   set_input_transition $view_slew $clock_sources
   unset_timing_derate
   measure plain $inputs $outputs $clocks
-  if { ![info exists ::view_derate_calls] } {
+  # The SDCs of both levels set derates: none recorded means the recording
+  # missed them, and the figures below would be measured without them.
+  if { ![info exists ::view_derate_calls] || [llength $::view_derate_calls] == 0 } {
     error "the session recorded no set_timing_derate calls (::view_derate_calls;\
  flow/lib/abstract.tcl)"
   }
