@@ -237,43 +237,65 @@ What the views carry, in ps, at the corner of the file:
   times the path as a path delay that ignores the clock latency (the resets ``rst_n`` and
   ``apb_presetn``: ``set_max_delay -ignore_clock_latency``), the latency is left out, as the
   chip's session does with the same exception. Each requirement is a table over the input pin's
-  own transition (template ``msm_check_slew``, ``variable_1 : constrained_pin_transition``,
-  points 10, 20, 40, 80, 160 and 320 ps), measured at each point; a hold table then carries its
-  largest measured requirement at every point, so that a slower edge takes no credit for hold
-  (with the falling table the top's view was 6.2 ps kinder than flat timing at
-  ``grid_dr_ready``, whose flat hold does not fall with the edge). The clock pin's transition
-  stays at the 20 ps of the view session. OpenSTA interpolates linearly between the points and
-  extrapolates beyond them (``tests/cases/handoff_views/slew_table``);
+  own transition and the clock pin's (template ``msm_check_slew2``, ``variable_1 :
+  constrained_pin_transition``, ``variable_2 : related_pin_transition``, points 10, 20, 40, 80,
+  160 and 320 ps on both axes): measured at each point of the input's transition with the clock
+  ports at 20 ps, and at each point of the clock's transition with the data inputs at 20 ps; a
+  value is the first figure moved by the second's change from 20 ps. A hold table then carries,
+  at each clock transition, its largest measured requirement over the input's transitions, so
+  that a slower data edge takes no credit for hold, and no less than the hold measured through
+  the hand-off SDC's driving cell (``BUFx2``) plus that cell's delay into the pin's capacitance
+  as a lumped load (below). OpenSTA interpolates linearly between the points and extrapolates
+  beyond them (``tests/cases/handoff_views/slew_table``);
 * clock-to-output (``rising_edge``) of each output: in the early view the earliest arrival from
   the clock edge at the clock port, in the late view the latest, both with the derates, as a table
-  over the load at the pin. The table equals the arrival measured with the hand-off SDC's load
-  (5 fF at every output) at the net load that the chip's timer sees with that load (the pin's
-  capacitance plus 5 fF); away from that load its slope is ``write_timing_model``'s (the
-  driver's delay at the lumped load, without derates);
-* the clock tree paths of ``clk`` and ``apb_pclk`` and the output transitions, as
-  ``write_timing_model`` wrote them (without derates).
+  over the clock pin's transition (the points above) and the load at the pin (template
+  ``msm_clock_load``, ``variable_1 : input_net_transition``, ``variable_2 :
+  total_output_net_capacitance``): measured with external loads of 0, 5, 10, 20, 40 and 80 fF on
+  the port (the table's points are the pin's capacitance plus those loads), and the change with
+  the clock's transition measured without port loads;
+* the output transitions (template ``msm_load``), measured at the port at the same loads;
+* the clock tree paths of ``clk`` and ``apb_pclk``, as ``write_timing_model`` wrote them
+  (without derates).
 
 How they are made: in each corner's session of ``flow/lib/abstract.tcl``, after
 ``write_timing_model``, ``flow/lib/handoff_view_figures.tcl`` measures every arc twice: with the SDC's
 derates, and without them, the way ``write_timing_model`` measures (output delays and port loads
 set aside, the data launched at one input pin at a time by a clock that no exception names,
 margin = data delay, less the capturing clock's latency, plus the check's own time); and the
-outputs' arrivals once more with the SDC's loads and derates. With the derates it then measures the
-inputs' setup and hold again at each other transition of the tables (``view_check_slews_ps`` of
+outputs' arrivals once more with the SDC's loads and derates. With the derates it then measures
+the inputs' setup and hold again at each other transition of the tables (``view_check_slews_ps`` of
 ``flow/lib/abstract.tcl``), set on every data input while the clock ports keep 20 ps (rows
-``input_slew`` of the figures file). ``flow/lib/handoff_views.py`` then
+``input_slew`` of the figures file); the setup, hold and the outputs' arrivals at each other
+transition of the clock ports (``view_clock_slews_ps``, rows ``input_clock`` and
+``output_clock``); the outputs' arrivals and transitions at each external load
+(``view_output_loads_ff``, rows ``output_load`` and ``output_slew``), the parasitics read again
+at each load, since OpenSTA keeps a net's reduced parasitics when a port's load changes (in the
+test case ``rc_block`` the arrival behind a 1.5 kOhm wire stayed at its 5 fF value for loads of 0
+to 10 fF); and last the inputs' margins with the SDC's driving cells on the data inputs (rows
+``input_driven``), and each driving cell's delay into the input's net made one lumped
+capacitance, the view's pin capacitance (rows ``drive``), which is what the level above counts
+before the view's requirement. The session records the SDC's ``set_driving_cell`` calls, which
+the view leaves out, and its ``set_timing_derate`` calls, which it sets again after the figures
+without derates. ``flow/lib/handoff_views.py`` then
 writes the two files from ``write_timing_model``'s view: it requires every figure without derates
 to equal the view's value within 0.01 ps (on the release 1.0 build the largest difference was
 0.0002 ps), a figure for every arc and an arc for every figure, derated margins no smaller than
-plain ones, no earliest clock-to-output after the latest, and a figure at every transition of
-the tables; it replaces each setup value by its table (whose value at 20 ps is the derated
-figure measured there) and each hold value by a table of its largest figure, and moves each
-clock-to-output table to the figure at the SDC's load. A small block of ASAP7 cells timed flat and with its pair at the level above
-(``tests/cases/handoff_views/block``), whose data inputs that level drives with a 120 ps edge,
-gives the same setup slacks at every port (within 0.01 ps) and hold slacks no kinder (the hold
-table's largest figure; before that change the same within 0.01 ps); with scalar checks measured
-at 20 ps the pair was 19.9 ps kinder for setup at the data input, and ``write_timing_model``'s view alone up to
-72.5 ps kinder (at the input timed as a path delay).
+plain ones, no earliest clock-to-output after the latest, a figure at every point of every table,
+the arrival measured at the SDC's load among the loads equal to the one measured with the SDC's
+loads (within 0.05 ps), and, in ``make handoff`` (``--require``), the figures at the loads, at the
+clock transitions and through the driving cells. A small block of ASAP7 cells timed flat and
+with its pair at the level above (``tests/cases/handoff_views/block``), whose data inputs that
+level drives with a 120 ps edge, gives the same setup slacks at every port (within 0.01 ps) and
+hold slacks no kinder; with scalar checks measured at 20 ps the pair was 19.9 ps kinder for setup
+at the data input, and ``write_timing_model``'s view alone up to 72.5 ps kinder (at the input
+timed as a path delay). A block with routed nets (``tests/cases/handoff_views/rc_block``: an input
+on a 3 kOhm, 45 fF net into three registers, an output behind a 1.5 kOhm wire, timed at a level
+above that drives the input with ``BUFx2`` and loads the output with 20 fF behind 1 kOhm) gives
+flat timing's hold at the input within 0.2 ps, setup 23.7 ps (input) and 2.4 ps (output) more
+pessimistic, and the output's hold 2.6 ps kinder (the level above loads the pin with the 20 fF
+lumped, which its 1 kOhm net shields in part); the pair written as before from the same figures
+was 17.1 ps kinder for hold at the input and 45.1 ps kinder for setup at the output.
 
 On the release 1.0 build (``make handoff`` at commit 85aabd7, 475 s; each top view session took
 26 to 27 s longer for the figures; every check passed) the views move the top's values, against

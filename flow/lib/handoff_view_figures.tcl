@@ -91,6 +91,12 @@ namespace eval view_figures {
   variable rows {}
 }
 
+# A line in the session's log with the seconds since the figures began.
+proc view_figures::phase { name } {
+  puts "MSM: view figures: $name done ([expr { [clock seconds] - $view_figures::started }] s)"
+  flush stdout
+}
+
 proc view_figures::row { args } {
   variable rows
   lappend rows $args
@@ -351,6 +357,7 @@ proc view_figures::run { } {
       + [sta::port_ext_wire_cap $port max]) * 1e15 }]
   }
   measure_outputs derated _sdc_load $outputs $clocks
+  phase "outputs at the SDC's loads"
   set_load -pin_load 0 $outputs
   set_load -wire_load 0 $outputs
   set period [tcl::mathfunc::min {*}[lmap c $clocks { get_property $c period }]]
@@ -364,6 +371,7 @@ proc view_figures::run { } {
     suppress_msg 1010
   }
   measure derated $inputs $outputs $clocks
+  phase derated
   # The setup and hold margins at the other input transitions of the tables
   # (the data inputs' transition; the clock ports keep the view's).
   variable view_slew
@@ -376,6 +384,7 @@ proc view_figures::run { } {
     measure_inputs derated@$slew $inputs
   }
   set_input_transition $view_slew $inputs
+  phase "inputs' transitions"
   # At the other clock transitions (the clock ports' transition; the data
   # inputs keep the view's): the margins, and the arrivals at the outputs
   # without port loads.
@@ -390,8 +399,10 @@ proc view_figures::run { } {
     measure_outputs clock@$slew "" $outputs $clocks
   }
   set_input_transition $view_slew $clock_sources
+  phase "clock transitions"
   unset_timing_derate
   measure plain $inputs $outputs $clocks
+  phase plain
   # The SDCs of both levels set derates: none recorded means the recording
   # missed them, and the figures below would be measured without them.
   if { ![info exists ::view_derate_calls] || [llength $::view_derate_calls] == 0 } {
@@ -422,8 +433,10 @@ proc view_figures::run { } {
       output_slews $load $outputs
     }
   }
+  phase "outputs' loads"
   # Through the SDC's driving cells, with the derates (last).
   driven $inputs
+  phase "inputs through the driving cells"
 
   set fh [open $out.tmp w]
   puts $fh "# Written by flow/lib/handoff_view_figures.tcl in the session of flow/lib/abstract.tcl\
