@@ -463,3 +463,20 @@ def test_handoff_check_pair_read(tmp_path):
 def test_handoff_check_self_test_sees_the_pair_faults():
     tool("openroad")
     assert handoff_check.self_test("", 120) == []
+
+
+def test_margin_moves_every_value_the_less_kind_way(tmp_path):
+    # A margin of 3 ps: setup and hold 3 ps larger, the latest clock-to-output 3 ps later and the
+    # earliest 3 ps earlier than without; a negative margin is refused.
+    lib = (PLANTED / "view.lib").read_text()
+    figures = handoff_views.read_figures((PLANTED / "good.tsv").read_text())
+    plain, _ = handoff_views.write_views(lib, figures, 0.01, "view.lib")
+    moved, _ = handoff_views.write_views(lib, figures, 0.01, "view.lib", margin=3.0)
+    for role, sign in (("early", -1.0), ("late", 1.0)):
+        before = handoff_views.liberty_arcs(plain[role].split("\n"))[0]
+        after = handoff_views.liberty_arcs(moved[role].split("\n"))[0]
+        for a, b in zip(before, after):
+            step = 3.0 if a.kind == "input" else sign * 3.0
+            assert b.values == pytest.approx([v + step for v in a.values]), (role, a, b)
+    with pytest.raises(handoff_views.ViewError, match="less kind"):
+        handoff_views.write_views(lib, figures, 0.01, "view.lib", margin=-1.0)

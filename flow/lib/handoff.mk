@@ -64,6 +64,11 @@ handoff_early_late = $(filter $(1),$(HANDOFF_EARLY_LATE))
 # the hand-off beside the pair: the tile's, with which the top's flow and
 # sign-off were built (handoff_check.py compares them with the flow's copies).
 HANDOFF_PLAIN_KEPT := msm_tile
+# A margin (ps) that a level's early and late views carry on every setup and
+# hold requirement and clock-to-output, the less kind way (handoff_views.py
+# --margin); none unless set. $(HANDOFF_VIEW_MARGIN_LEVEL)
+HANDOFF_VIEW_MARGIN_msm_tile ?= 0
+HANDOFF_VIEW_MARGIN_surat_msm ?= 0
 handoff_plain_kept = $(filter $(1),$(HANDOFF_PLAIN_KEPT))
 # The Liberty files of a level in the hand-off. $(call handoff_libs,LEVEL)
 handoff_libs = $(foreach c,$(HANDOFF_CORNERS),\
@@ -227,7 +232,7 @@ handoff-view-$(1)-$(2): handoff-inputs $(if $(HANDOFF_VIEW_SDC_$(1)),handoff-sdc
 	@test -s $(call handoff_results,$(1))/$(1)_$(2).lib || { echo "handoff: no $(1)_$(2).lib"; exit 1; }
 	$(if $(call handoff_early_late,$(1)),@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_views.py write \
 	  --lib $(call handoff_results,$(1))/$(1)_$(2).lib --figures $(call handoff_results,$(1))/$(1)_$(2).figures.tsv \
-	  --require "load_tables clock_slews driven" \
+	  --require "load_tables clock_slews driven" --margin $(or $(HANDOFF_VIEW_MARGIN_$(1)),0) \
 	  --early $(call handoff_results,$(1))/$(1)_$(2)_early.lib --late $(call handoff_results,$(1))/$(1)_$(2)_late.lib)
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rules,$(l),$(c)))))

@@ -369,10 +369,15 @@ def kinds(figures: dict, kind: str) -> dict[tuple, float]:
 
 
 def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
-                require: tuple[str, ...] = ()) -> tuple[dict[str, str], list[str]]:
+                require: tuple[str, ...] = (), margin: float = 0.0
+                ) -> tuple[dict[str, str], list[str]]:
     """The early and the late view's text, and a summary. REQUIRE names figures that must be there
     (REQUIREMENTS): the outputs at several loads, the clock transitions, the inputs through the
-    driving cell."""
+    driving cell. MARGIN (ps, not negative) is added to every setup and hold requirement and to
+    the latest clock-to-output, and taken from the earliest."""
+    if margin < 0:
+        raise ViewError(f"a margin of {margin} ps: it may only make the views less kind")
+    sign = {"early": -1.0, "late": 1.0}
     lines = lib_text.split("\n")
     arcs, _, cell = liberty_arcs(lines, transitions=True)
     slew_arcs = {(a.pin, a.clock, a.edge, a.rf): a for a in arcs if a.kind == "output_slew"}
@@ -458,6 +463,7 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
                     shifts["hold_drive"].append(through - largest)
                     largest = max(largest, through)
                 row = [largest] * len(row)
+            row = [v + margin for v in row]
             if clock_slews:
                 deltas = []
                 for c in clock_slews:
@@ -524,8 +530,9 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
                 here = lookup(arc.index, arc.values, at)
                 for role in ROLES:
                     shifts[role].append(anchor[role] - here)
-                    out[role][arc.line] = values_line(lines[arc.line],
-                                                      [v + anchor[role] - here for v in arc.values])
+                    out[role][arc.line] = values_line(
+                        lines[arc.line],
+                        [v + anchor[role] - here + sign[role] * margin for v in arc.values])
                 continue
             # The arrivals measured at each external load: the table over the pin's capacitance
             # plus the load, and the port's transitions there.
@@ -549,7 +556,7 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
                         problems.append(f"{where}: the {role} arrival at the SDC's load "
                                         f"{measured:.2f} differs from the figure with its loads "
                                         f"{anchor[role]:.2f}")
-                rows_by_role[role] = values
+                rows_by_role[role] = [v + sign[role] * margin for v in values]
                 slews_by_role[role] = transitions
                 shifts[role].append(lookup(index, values, at) - lookup(arc.index, arc.values, at))
             if len(rows_by_role) != len(ROLES):
@@ -794,6 +801,9 @@ def main(argv: list[str] | None = None) -> int:
     p.add_argument("--early", type=Path, required=True)
     p.add_argument("--late", type=Path, required=True)
     p.add_argument("--tolerance", type=float, default=0.01, help="plain figure against the view, ps")
+    p.add_argument("--margin", type=float, default=0.0,
+                   help="ps added to setup, hold and the latest clock-to-output, taken from the "
+                        "earliest")
     p.add_argument("--require", default="",
                    help=f"figures that must be there: some of {' '.join(REQUIREMENTS)}")
     p = sub.add_parser("check")
@@ -808,7 +818,7 @@ def main(argv: list[str] | None = None) -> int:
             if unknown:
                 raise ViewError(f"--require: unknown {' '.join(unknown)}")
             texts, summary = write_views(args.lib.read_text(), figures, args.tolerance,
-                                         args.lib.name, require)
+                                         args.lib.name, require, args.margin)
             for role, path in (("early", args.early), ("late", args.late)):
                 path.parent.mkdir(parents=True, exist_ok=True)
                 tmp = path.with_name(path.name + ".tmp")
