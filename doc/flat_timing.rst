@@ -489,10 +489,21 @@ taken from the late view (the pair's are equal), in tables and defects of their 
 ``flow/lib/flat_views.py compare`` writes ``build/flat/views/views.txt`` (the tables),
 ``pins_ss.tsv`` and ``pins_ff.tsv`` (every pin and check) and the excerpt
 ``runs/flat/views.txt`` (generated). It exits with 1 on a defect, and when a session's file is
-missing, truncated, holds an error or a line it cannot read, or a figure is missing.
+missing, truncated, holds an error or a line it cannot read, or a figure is missing. Defects are
+judged on the pairs of views, the top's and the tile's early and late views, with
+``FV_THRESHOLD`` (5 ps) and ``FV_TILE_PAIR_THRESHOLD`` for the tile's pair (by default the
+same). The tile's plain view, which the top's flow and sign-off were built with and which the
+hand-off keeps byte for byte, is compared and reported the same way, with the count of its pins
+kinder than the threshold, but does not fail the run: it cannot change without building the top
+again. The summary also counts the tile pair's pins kinder than flat timing at all.
+``FV_PATHS`` (``from:PORT``, ``to:PORT`` or ``through:PIN`` words) makes every session write those
+paths, the worst of each check with slews and loads, beside its figures
+(``build/flat/views/sessions/SESSION.paths.txt``), so that the same path can be read in flat
+timing and with a view.
 ``tests/test_flat_views.py`` (``make test-flat-views``) runs it on planted sessions
-(``tests/cases/flat_views/``): a good set passes; a tile view kinder by 10.1 ps, a top view kinder
-by 11.0 ps and an arc missing from a view are defects; a truncated or unreadable session, an
+(``tests/cases/flat_views/``): a good set passes; a plain tile view kinder by 10.1 ps is reported
+and no defect, a top view kinder by 11.0 ps and an arc missing from a view are defects, and a tile
+pair 12 ps kinder at one pin is one under a tile pair threshold of 0 ps; a truncated or unreadable session, an
 error record, a session whose arrivals contradict the Liberty, a missing session, a view
 without a clock tree path, a ``top_view`` session that read one view for both checks and one
 that left the view's cell with the SDC's cell derates fail; so do a ``tile_pair`` session that
