@@ -16,6 +16,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 LEVELS := msm_tile surat_msm
+# The top's cell delay derates (constraints/surat_msm.func.sdc), for which the
+# tile's early and late views are written (msm_tile-abstract, make handoff):
+# the top derates the tile's cell as any other.
+TILE_PAIR_DERATES := 0.95 1.05
 
 # ---------------------------------------------------------------------------
 # Physical design: OpenROAD-flow-scripts driven stage by stage
@@ -60,14 +64,13 @@ TILE_ABSTRACT_STAGE := $(or $(if $(filter 3_place,$(TILE_ABSTRACT_SOURCE)),place
 # plain views alone (CI, on the placed tile). The stamp records the source
 # stage and the scripts, so a change of either writes the views again.
 TILE_PAIRS ?= 1
-TILE_PAIR_DERATES := 0.95 1.05
 tile_abstract = $(call orfs,msm_tile,run,RUN_SCRIPT=$(FLOW_LIB)/abstract.tcl \
 	RUN_LOG_NAME_STEM=abstract_$(1) CORNERS=$(1),MSM_ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
 	$(if $(filter 1,$(TILE_PAIRS)),MSM_VIEW_FIGURES=$(TILE_RESULTS)/msm_tile_$(1).figures.tsv)) \
 	$(if $(filter 1,$(TILE_PAIRS)),&& python3 $(FLOW_LIB)/handoff_views.py write \
 	  --lib $(TILE_RESULTS)/msm_tile_$(1).lib --figures $(TILE_RESULTS)/msm_tile_$(1).figures.tsv \
 	  --early $(TILE_RESULTS)/msm_tile_$(1)_early.lib --late $(TILE_RESULTS)/msm_tile_$(1)_late.lib \
-	  --above-derates $(TILE_PAIR_DERATES))
+	  --require "load_tables clock_slews driven" --above-derates $(TILE_PAIR_DERATES))
 
 $(FLOW_BUILD)/msm_tile/stamp/abstract.src: FORCE
 	@mkdir -p $(@D)

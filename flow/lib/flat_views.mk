@@ -13,9 +13,11 @@
 #                      early and late views, as the top's view sessions of
 #                      make handoff read them),
 #                      then the tables in FV_OUT and the excerpt FV_RUNS
-#                      (flow/lib/flat_views.py); fails on a defect (a view
-#                      kinder than flat timing by more than FV_THRESHOLD ps)
-#                      or when a session's figures are missing
+#                      (flow/lib/flat_views.py); fails on a defect (a pair
+#                      of views kinder than flat timing by more than
+#                      FV_THRESHOLD ps, FV_TILE_PAIR_THRESHOLD for the tile's
+#                      pair) or when a session's figures are missing; the
+#                      tile's plain view is reported, not judged
 #   make test-flat-views   the comparison's tests on planted inputs
 #                      (tests/test_flat_views.py)
 #
@@ -51,7 +53,12 @@ FV_DESIGN_CONFIG ?= $(FV_ROOT)/flow/surat_msm/config.mk
 FV_OUT ?= $(FV_ROOT)/build/flat/views
 FV_RUNS ?= $(FV_ROOT)/runs/flat/views.txt
 FV_THRESHOLD ?= 5
+# The tile's early and late views' own threshold (ps), which the top's flow is to read.
+FV_TILE_PAIR_THRESHOLD ?= $(FV_THRESHOLD)
 FV_STA ?= sta
+# Paths to write beside each session's figures (sessions/SESSION.paths.txt), as
+# 'from:PORT to:PORT through:PIN' words, e.g. FV_PATHS=from:grid_dr_ready.
+FV_PATHS ?=
 FV_CPUS ?= 11-14
 FV_THREADS ?= 4
 
@@ -95,10 +102,11 @@ $(addprefix flat-views-,$(FV_SESSIONS)): flat-views-%: flat-views-prepare
 	  $(if $(filter top_view,$(call fv_kind,$*)),FV_VIEW_LIB_MIN=$(call fv_top_lib,$(call fv_corner,$*),early) \
 	    FV_VIEW_LIB_MAX=$(call fv_top_lib,$(call fv_corner,$*),late) FV_VIEW_CELL=surat_msm) \
 	  $(if $(filter tile_pair,$(call fv_kind,$*)),FV_VIEW_LIB_MIN=$(call fv_tile_lib,$(call fv_corner,$*),early) \
-	    FV_VIEW_LIB_MAX=$(call fv_tile_lib,$(call fv_corner,$*),late) FV_VIEW_CELL=msm_tile) \
+	    FV_VIEW_LIB_MAX=$(call fv_tile_lib,$(call fv_corner,$*),late) FV_VIEW_CELL=msm_tile \
+	    FV_VIEW_SDC_DERATES='$(TILE_PAIR_DERATES)') \
 	  $(if $(filter tile_view,$(call fv_kind,$*)),\
 	    FV_VIEW_LIB=$(FV_HANDOFF)/msm_tile/msm_tile_$(FV_VIEW_CORNER_$(call fv_corner,$*)).lib) \
-	  FV_WRAPPER=$(FV_OUT)/wrapper.v FV_WRAPPER_TOP=surat_msm_view \
+	  FV_WRAPPER=$(FV_OUT)/wrapper.v FV_WRAPPER_TOP=surat_msm_view FV_PATHS='$(FV_PATHS)' \
 	  taskset -c $(FV_CPUS) $(FV_STA) -no_splash -exit $(FV_ROOT)/flow/lib/flat_views.tcl \
 	  > $(FV_OUT)/sessions/$*.log 2>&1 \
 	  || { tail -n 20 $(FV_OUT)/sessions/$*.log; echo "flat-views: session $* failed"; exit 1; }; \
@@ -111,7 +119,7 @@ flat-views-compare: $(addprefix flat-views-,$(FV_SESSIONS))
 	  --tile-lib '$(FV_HANDOFF)/msm_tile/msm_tile_{corner}.lib' \
 	  --tile-pair-lib '$(FV_HANDOFF)/msm_tile/msm_tile_{corner}_late.lib' \
 	  --sdc $(FV_OUT)/compare.sdc --out $(FV_OUT) --excerpt $(FV_RUNS) --inputs $(FV_INPUTS) \
-	  --threshold $(FV_THRESHOLD)
+	  --threshold $(FV_THRESHOLD) --tile-pair-threshold $(FV_TILE_PAIR_THRESHOLD)
 
 test-flat-views:
 	cd $(FV_ROOT) && python3 -m pytest -q -p no:cacheprovider tests/test_flat_views.py

@@ -64,11 +64,21 @@ handoff_early_late = $(filter $(1),$(HANDOFF_EARLY_LATE))
 # the hand-off beside the pair: the tile's, with which the top's flow and
 # sign-off were built (handoff_check.py compares them with the flow's copies).
 HANDOFF_PLAIN_KEPT := msm_tile
+# A margin (ps) that a level's early and late views carry on every setup and
+# hold requirement and clock-to-output, the less kind way (handoff_views.py
+# --margin); none unless set. $(HANDOFF_VIEW_MARGIN_LEVEL)
+HANDOFF_VIEW_MARGIN_msm_tile ?= 0
+HANDOFF_VIEW_MARGIN_surat_msm ?= 0
 handoff_plain_kept = $(filter $(1),$(HANDOFF_PLAIN_KEPT))
 # The Liberty files of a level in the hand-off. $(call handoff_libs,LEVEL)
 handoff_libs = $(foreach c,$(HANDOFF_CORNERS),\
   $(if $(or $(call handoff_plain_kept,$(1)),$(if $(call handoff_early_late,$(1)),,yes)),$(1)_$(c).lib) \
   $(if $(call handoff_early_late,$(1)),$(1)_$(c)_early.lib $(1)_$(c)_late.lib))
+# The tile's pair is written for a level above that derates its cell as any
+# other (handoff_views.py --above-derates, as the flow writes it for the top:
+# the project's Makefile, TILE_PAIR_DERATES); the top's for the chip carries
+# its on-chip variation.
+HANDOFF_ABOVE_DERATES_msm_tile = $(TILE_PAIR_DERATES)
 # The top's view sessions read, for each hardened block, the block's early
 # and late view of their corner (read_liberty -min and -max, the block's cells
 # without the SDC's cell delay derates, which the pair carries) in place of
@@ -183,9 +193,12 @@ $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_sdc_level_rules,$(l))))
 handoff-sdc-surat_msm-scan_shift: handoff-sdc-surat_msm-func
 handoff-sdc-msm_tile-scan_shift: handoff-sdc-msm_tile-func
 
-# The Liberty list of a level's view session at a corner without the plain
-# views of its HANDOFF_PAIR_BLOCKS (each must be in the list once), and their
-# pairs present. $(call handoff_pair_libs,LEVEL,CORNER)
+# The Liberty list of a level's view session at a corner without the early
+# and late views of its HANDOFF_PAIR_BLOCKS (each must be in the list once, as
+# the level's flow reads them with read_liberty -min and -max through its
+# PLATFORM_TCL, flow/surat_msm/platform.tcl), which the session reads as a pair
+# itself (MSM_VIEW_BLOCK_PAIRS), and those present.
+# $(call handoff_pair_libs,LEVEL,CORNER)
 define handoff_pair_libs
 	@mkdir -p $(HANDOFF_WORK)/views
 	@list=$$$$(cd $(HANDOFF_ROOT) && $(MAKE) --no-print-directory -s -f $(HANDOFF_FLOW_HOME)/Makefile \
@@ -193,10 +206,10 @@ define handoff_pair_libs
 	  FLOW_VARIANT=base print-$(handoff_corner_list_$(2)) | sed -n 's/^$(handoff_corner_list_$(2)): *//p'); \
 	test -n "$$$$list" || { echo "handoff: ORFS gave no $(handoff_corner_list_$(2)) for $(1)"; exit 1; }; \
 	for b in $(HANDOFF_PAIR_BLOCKS_$(1)); do \
-	  count=$$$$(printf '%s\n' $$$$list | grep -c "/$$$${b}_$(2)\.lib$$$$"); \
-	  test "$$$$count" = 1 || { echo "handoff: $(handoff_corner_list_$(2)) of $(1) names $$$${b}_$(2).lib $$$$count times, expected once"; exit 1; }; \
-	  list=$$$$(printf '%s\n' $$$$list | grep -v "/$$$${b}_$(2)\.lib$$$$"); \
 	  for role in early late; do \
+	    count=$$$$(printf '%s\n' $$$$list | grep -c "/$$$${b}_$(2)_$$$${role}\.lib$$$$"); \
+	    test "$$$$count" = 1 || { echo "handoff: $(handoff_corner_list_$(2)) of $(1) names $$$${b}_$(2)_$$$${role}.lib $$$$count times, expected once"; exit 1; }; \
+	    list=$$$$(printf '%s\n' $$$$list | grep -v "/$$$${b}_$(2)_$$$${role}\.lib$$$$"); \
 	    test -s $(HANDOFF_WORK)/$$$$b/results/asap7/$$$$b/base/$$$${b}_$(2)_$$$$role.lib \
 	      || { echo "handoff: no $$$${b}_$(2)_$$$$role.lib for the view of $(1)"; exit 1; }; \
 	  done; \
@@ -227,6 +240,8 @@ handoff-view-$(1)-$(2): handoff-inputs $(if $(HANDOFF_VIEW_SDC_$(1)),handoff-sdc
 	@test -s $(call handoff_results,$(1))/$(1)_$(2).lib || { echo "handoff: no $(1)_$(2).lib"; exit 1; }
 	$(if $(call handoff_early_late,$(1)),@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_views.py write \
 	  --lib $(call handoff_results,$(1))/$(1)_$(2).lib --figures $(call handoff_results,$(1))/$(1)_$(2).figures.tsv \
+	  --require "load_tables clock_slews driven" --margin $(or $(HANDOFF_VIEW_MARGIN_$(1)),0) \
+	  $(if $(HANDOFF_ABOVE_DERATES_$(1)),--above-derates $(HANDOFF_ABOVE_DERATES_$(1))) \
 	  --early $(call handoff_results,$(1))/$(1)_$(2)_early.lib --late $(call handoff_results,$(1))/$(1)_$(2)_late.lib)
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rules,$(l),$(c)))))
