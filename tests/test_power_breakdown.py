@@ -43,3 +43,15 @@ def test_def_without_nets_fails():
 def test_missing_file_fails():
     r = run("missing.tsv", "small.def")
     assert r.returncode == 1
+
+
+def test_header_names_files_relative_to_the_repository():
+    # Run from the repository with absolute paths below it (as make does): the header names
+    # them relative to it, so that the committed excerpt carries no build machine's path.
+    r = subprocess.run([sys.executable, str(SCRIPT), "--instances", str(CASES / "good.tsv"),
+                        "--def", str(CASES / "small.def"), "--level", "t"],
+                       capture_output=True, text=True, cwd=ROOT)
+    assert r.returncode == 0, r.stderr
+    head = " ".join(r.stdout.splitlines()[:2])
+    assert "from tests/cases/power_breakdown/good.tsv and tests/cases/power_breakdown/small.def" in head
+    assert str(ROOT) not in head
