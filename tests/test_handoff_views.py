@@ -242,9 +242,10 @@ def test_above_derates_pair_differs_from_the_derated_pair(block):
     outputs = [(a, b) for a, b in zip(derated, above) if a.kind != "input"]
     assert outputs, derated
     for a, b in outputs:
-        # The table keeps its load dependence and moves by the anchor's change.
-        moves = [x - y for x, y in zip(a.values, b.values)]
-        assert max(moves) - min(moves) < 1e-3 and moves[0] > 1.0, (a, b)
+        # Every value of the late table is the derated pair's divided by the late derate.
+        assert a.values and all(y == pytest.approx(x / 1.05, abs=1e-3)
+                                for x, y in zip(a.values, b.values)), (a, b)
+        assert a.values[0] - b.values[0] > 1.0, (a, b)
 
 
 def test_pair_with_derates_twice_is_seen_to_fail(block):
@@ -275,7 +276,11 @@ def test_pair_hold_tables_keep_the_largest_requirement(block):
     out, _ = block
     arcs, _, _ = handoff_views.liberty_arcs((out / "blk_late.lib").read_text().split("\n"))
     holds = [a for a in arcs if a.kind == "input" and a.check == "hold"]
-    assert holds and all(len(set(a.values)) == 1 for a in holds), holds
+    # Over the data pin's transition (index_1) each column of the table over the clock pin's
+    # transition (index_2) is constant.
+    columns = [[a.values[i::len(a.index2)] for i in range(len(a.index2))] for a in holds]
+    assert holds and all(a.index2 for a in holds), holds
+    assert all(len(set(c)) == 1 for table in columns for c in table), columns
     _, tables = handoff_views.slew_tables(handoff_views.read_figures((out / "blk.figures.tsv").read_text()))
     measured = [t for key, t in tables.items() if key[5] == "hold"]
     assert any(len(set(round(v, 3) for v in t.values())) > 1 for t in measured), measured
@@ -299,6 +304,110 @@ def test_pair_of_the_block_is_a_pair(block):
     out, _ = block
     assert handoff_views.check_pair((out / "blk_early.lib").read_text(),
                                     (out / "blk_late.lib").read_text()) == []
+
+
+# ---------------------------------------------------------------------------------------------
+# A block with routed nets: the inputs through the driving cell, the outputs at several loads
+# ---------------------------------------------------------------------------------------------
+
+RC_BLOCK = CASES / "rc_block"
+NEW_ROWS = ("output_load\t", "output_slew\t", "clock_slew\t", "input_clock\t", "output_clock\t",
+            "input_driven\t", "drive\t")
+
+
+@pytest.fixture(scope="module")
+def rc_block(tmp_path_factory):
+    for lib in LIBS:
+        assert lib.is_file(), f"{lib} is missing: the test cannot run"
+    out = tmp_path_factory.mktemp("rc_block")
+    env = {"HV_LIBS": " ".join(str(l) for l in LIBS), "HV_CASE": str(RC_BLOCK),
+           "HV_OUT": str(out), "HV_ROOT": str(ROOT),
+           "MSM_VIEW_FIGURES": str(out / "rcb.figures.tsv"), "DESIGN_NAME": "rcb",
+           "CORNERS": "slow"}
+    sta(RC_BLOCK / "view.tcl", env, out)
+    assert handoff_views.main(["write", "--require", " ".join(handoff_views.REQUIREMENTS),
+                               "--lib", str(out / "rcb.lib"), "--figures",
+                               str(out / "rcb.figures.tsv"), "--early", str(out / "rcb_early.lib"),
+                               "--late", str(out / "rcb_late.lib")]) == 0
+    # The planted pair: the figures as the previous writer had them (no loads, no clock
+    # transitions, no driving cell).
+    figures = (out / "rcb.figures.tsv").read_text()
+    assert all(f"\n{row}" in figures for row in NEW_ROWS), "rows missing from the figures"
+    (out / "old.figures.tsv").write_text(
+        "\n".join(l for l in figures.split("\n") if not l.startswith(NEW_ROWS)))
+    assert handoff_views.main(["write", "--lib", str(out / "rcb.lib"), "--figures",
+                               str(out / "old.figures.tsv"), "--early", str(out / "old_early.lib"),
+                               "--late", str(out / "old_late.lib")]) == 0
+    slacks = {}
+    for kind, stem in (("flat", "rcb"), ("pair", "rcb"), ("pair", "old")):
+        text = sta(RC_BLOCK / "time.tcl", dict(env, HV_KIND=kind, HV_PAIR=stem), out)
+        found = re.findall(r"^SLACK (\w+) ([-\d.]+) ([-\d.]+)$", text, re.M)
+        assert len(found) == 2, text
+        slacks[kind if kind == "flat" else stem] = {
+            (port, check): float(value) for port, setup, hold in found
+            for check, value in (("setup", setup), ("hold", hold))}
+    return out, slacks
+
+
+def test_rc_pair_input_hold_through_the_driving_cell(rc_block):
+    # The input's hold is measured through the SDC's driving cell and raised by that cell's delay
+    # into the pin's lumped capacitance: the level above's slack equals flat timing's.
+    _, slacks = rc_block
+    found = differences(slacks, "rcb")
+    assert abs(found[("din", "hold")]) <= TOLERANCE, found
+
+
+def test_rc_pair_is_not_kinder_but_at_the_output_hold(rc_block):
+    # Setup at both ports may only be pessimistic (the lumped pin delays the level above's input
+    # arrival; the outputs' tables are measured with the load lumped at the port, which the
+    # level above's 1 kOhm net shields in part). For the same reason the earliest arrival at the
+    # output is up to 3 ps late at the level above's 20 fF behind 1 kOhm.
+    _, slacks = rc_block
+    found = differences(slacks, "rcb")
+    assert found[("din", "setup")] <= TOLERANCE and found[("dout", "setup")] <= TOLERANCE, found
+    assert found[("dout", "hold")] <= 3.0, found
+
+
+def test_rc_pair_has_load_and_clock_tables(rc_block):
+    out, _ = rc_block
+    arcs, _, _ = handoff_views.liberty_arcs((out / "rcb_late.lib").read_text().split("\n"), True)
+    outputs = [a for a in arcs if a.kind == "output"]
+    slews = [a for a in arcs if a.kind == "output_slew"]
+    checks = [a for a in arcs if a.kind == "input"]
+    # Clock-to-output over the clock pin's transition and the pin's capacitance (12 fF) plus the
+    # loads; the output transition over the same loads; setup and hold over both transitions.
+    assert outputs and all(a.index == [10.0, 20.0, 40.0, 80.0, 160.0, 320.0] and
+                           a.index2 == [12.0, 17.0, 22.0, 32.0, 52.0, 92.0] for a in outputs), outputs
+    assert slews and all(a.index == [12.0, 17.0, 22.0, 32.0, 52.0, 92.0] for a in slews), slews
+    assert checks and all(a.index2 == [10.0, 20.0, 40.0, 80.0, 160.0, 320.0] for a in checks), checks
+    early = (out / "rcb_early.lib").read_text()
+    late = (out / "rcb_late.lib").read_text()
+    assert handoff_views.check_pair(early, late) == []
+    assert handoff_views.check_plain_pair((out / "rcb.lib").read_text(), early, late) == []
+    # The latest clock-to-output grows with the clock's transition and with the load.
+    for a in outputs:
+        rows = [a.values[i * 6:(i + 1) * 6] for i in range(6)]
+        assert all(r == sorted(r) for r in rows) and rows[-1][0] > rows[0][0], rows
+
+
+def test_rc_old_pair_is_seen_to_fail(rc_block):
+    # Planted: the pair written as before, from the figures without the rows of the loads, the
+    # clock transitions and the driving cell: kinder than flat timing for hold at the input and
+    # for setup at the output by more than 10 ps.
+    _, slacks = rc_block
+    found = differences(slacks, "old")
+    assert found[("din", "hold")] > 10.0 and found[("dout", "setup")] > 10.0, found
+
+
+def test_rc_missing_rows_are_refused(rc_block, capsys):
+    # The hand-off requires every kind of figure: without them the writer stops.
+    out, _ = rc_block
+    assert handoff_views.main(["write", "--require", " ".join(handoff_views.REQUIREMENTS),
+                               "--lib", str(out / "rcb.lib"), "--figures",
+                               str(out / "old.figures.tsv"), "--early", str(out / "x_early.lib"),
+                               "--late", str(out / "x_late.lib")]) == 1
+    err = capsys.readouterr().err
+    assert "no figures for load tables" in err and "no figures for driven" in err, err
 
 
 # ---------------------------------------------------------------------------------------------
@@ -402,3 +511,51 @@ def test_handoff_check_pair_read(tmp_path):
 def test_handoff_check_self_test_sees_the_pair_faults():
     tool("openroad")
     assert handoff_check.self_test("", 120) == []
+
+
+def test_margin_moves_every_value_the_less_kind_way(tmp_path):
+    # A margin of 3 ps: setup and hold 3 ps larger, the latest clock-to-output 3 ps later and the
+    # earliest 3 ps earlier than without; a negative margin is refused.
+    lib = (PLANTED / "view.lib").read_text()
+    figures = handoff_views.read_figures((PLANTED / "good.tsv").read_text())
+    plain, _ = handoff_views.write_views(lib, figures, 0.01, "view.lib")
+    moved, _ = handoff_views.write_views(lib, figures, 0.01, "view.lib", margin=3.0)
+    for role, sign in (("early", -1.0), ("late", 1.0)):
+        before = handoff_views.liberty_arcs(plain[role].split("\n"))[0]
+        after = handoff_views.liberty_arcs(moved[role].split("\n"))[0]
+        for a, b in zip(before, after):
+            step = 3.0 if a.kind == "input" else sign * 3.0
+            assert b.values == pytest.approx([v + step for v in a.values]), (role, a, b)
+    with pytest.raises(handoff_views.ViewError, match="less kind"):
+        handoff_views.write_views(lib, figures, 0.01, "view.lib", margin=-1.0)
+
+
+# ---------------------------------------------------------------------------------------------
+# The tile's pair is written for the top's derates
+# ---------------------------------------------------------------------------------------------
+
+def pair_derates(makefile: str) -> tuple[float, float]:
+    found = re.search(r"^TILE_PAIR_DERATES\s*:=\s*([\d.]+)\s+([\d.]+)\s*$", makefile, re.M)
+    assert found, "no TILE_PAIR_DERATES in the Makefile"
+    return float(found.group(1)), float(found.group(2))
+
+
+def sdc_cell_derates(sdc: str) -> tuple[float, float]:
+    """The SDC's cell delay derates on every cell (the calls without an object list)."""
+    early = re.search(r"^set_timing_derate\s+-early\s+-cell_delay\s+([\d.]+)\s*$", sdc, re.M)
+    late = re.search(r"^set_timing_derate\s+-late\s+-cell_delay\s+([\d.]+)\s*$", sdc, re.M)
+    assert early and late, "no cell delay derates on every cell in the SDC"
+    return float(early.group(1)), float(late.group(1))
+
+
+def test_tile_pair_derates_are_the_top_sdc_ones():
+    makefile = (ROOT / "Makefile").read_text()
+    for mode in ("func", "scan_shift"):
+        sdc = (ROOT / "constraints" / f"surat_msm.{mode}.sdc").read_text()
+        assert pair_derates(makefile) == sdc_cell_derates(sdc), mode
+
+
+def test_tile_pair_derates_differing_from_the_sdc_are_seen():
+    # Planted: a Makefile whose derates are not the SDC's.
+    sdc = (ROOT / "constraints" / "surat_msm.func.sdc").read_text()
+    assert pair_derates("TILE_PAIR_DERATES := 0.90 1.10\n") != sdc_cell_derates(sdc)

@@ -20,9 +20,10 @@
 #     then measures each arc with the SDC's derates in the same session;
 #   - with MSM_VIEW_BLOCK_PAIRS ('CELL EARLY_LIB LATE_LIB ...', the top's
 #     sessions in make handoff), each hardened block is read as its early and
-#     late view (read_liberty -min and -max, in place of its plain view, which
-#     the corner's list then leaves out), its cells kept from the SDC's cell
-#     delay derates, which the pair carries;
+#     late view (read_liberty -min and -max, in place of its pair in the
+#     corner's list, which the session's list then leaves out), its cells
+#     with the SDC's cell delay derates, for which the pair is written
+#     (handoff_views.py --above-derates);
 #   - beside each view, LEVEL_CORNER.clock gives the registers' mean clock
 #     arrival, with which the top's tree and ECO centre the tiles' registers
 #     on the top's own (flow/surat_msm/clock.tcl and eco.tcl).
@@ -57,19 +58,31 @@ foreach { block_cell block_early block_late } $block_pairs {
   puts "MSM: $block_cell read as $block_early (-min) and $block_late (-max)"
 }
 read_db $::env(RESULTS_DIR)/$stem.odb
-# The SDC's set_driving_cell is left out while it is read.
+# The SDC's set_driving_cell is left out while it is read, its calls kept
+# (::view_driving_cells); every set_timing_derate call of the session is
+# kept too (::view_derate_calls): flow/lib/handoff_view_figures.tcl measures
+# the inputs through the SDC's driving cells last, with the derates set again.
+set ::view_driving_cells {}
+set ::view_derate_calls {}
 rename ::set_driving_cell ::msm_abstract_set_driving_cell
-proc ::set_driving_cell { args } { }
+proc ::set_driving_cell { args } {
+  lappend ::view_driving_cells $args
+}
+rename ::set_timing_derate ::msm_view_set_timing_derate
+proc ::set_timing_derate { args } {
+  lappend ::view_derate_calls $args
+  uplevel 1 [list ::msm_view_set_timing_derate {*}$args]
+}
 read_sdc $::env(MSM_SDC_FILE)
 rename ::set_driving_cell {}
 rename ::msm_abstract_set_driving_cell ::set_driving_cell
+# A block's pair is written for a level above that derates its cell as any
+# other (handoff_views.py --above-derates): the SDC's derates stay on it.
 foreach { block_cell block_early block_late } $block_pairs {
   set block_cells [get_lib_cells */$block_cell]
   if { [llength $block_cells] != 2 } {
     error "abstract: [llength $block_cells] Liberty cells $block_cell, expected 2 (early and late)"
   }
-  set_timing_derate -early -cell_delay 1.0 $block_cells
-  set_timing_derate -late -cell_delay 1.0 $block_cells
 }
 set view_slew_ps 20
 set_input_transition $view_slew_ps [all_inputs]
@@ -79,10 +92,19 @@ set_input_transition $view_slew_ps [all_inputs]
 # tiles' worst inputs in flat timing, up to 330 ps at any), the
 # ASAP7 libraries' default_max_transition (320 ps) at the end.
 set view_check_slews_ps { 10 20 40 80 160 320 }
+# The clock pins' transitions (ps) at which the setup, hold and
+# clock-to-output are measured as well, for their dependence on the clock
+# pin's transition (17 to 199 ps at the tiles' clock pins in the top), and
+# the external loads (fF) at which the clock-to-output and the output
+# transition are measured for the tables over the load (up to 22.2 fF on a
+# tile's output in the top).
+set view_clock_slews_ps { 10 20 40 80 160 320 }
+set view_output_loads_ff { 0 5 10 20 40 80 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
-  read_spef $::env(RESULTS_DIR)/$stem.spef
+  set ::view_spef $::env(RESULTS_DIR)/$stem.spef
+  read_spef $::view_spef
 } else {
   if { $stem in {4_cts 5_route 6_final} } {
     set_wire_rc -clock -layer M5

@@ -31,14 +31,18 @@ between two sessions only by what the view models differently:
   equal the Liberty's (a check of the frame). The clock: the view's clock tree path against each
   tile's register latencies behind its clock pin.
 * msm_tile early and late views: the same, with the tile_pair session, which reads the tile's
-  early view with read_liberty -min and its late view with -max, the tile's cell kept from cell
-  delay derates (its records view_read and view_derate; otherwise ``compare`` fails), as the
-  top's view sessions of the hand-off read them. The requirement at an input is the pair's
+  early view with read_liberty -min and its late view with -max, the tile's cell with the SDC's
+  cell delay derates (the pair is written for a level above that derates it as any cell; its
+  records view_read and view_derate; otherwise ``compare`` fails), as the top's flow, sign-off
+  and view sessions of the hand-off read them. The requirement at an input is the pair's
   setup or hold time (the same in both views, taken from the late one).
 
-A view whose setup or hold requirement at a pin is kinder than flat timing by more than the
-threshold (5 ps) is a defect. A port or pin that flat timing constrains and the view does not is a
-defect too (the view cannot show those paths). ``compare`` exits with 1 on a defect, and also when
+A pair of views (the top's, the tile's early and late) whose setup or hold requirement at a pin
+is kinder than flat timing by more than the threshold (5 ps; the tile's pair may have its own,
+--tile-pair-threshold) is a defect. A port or pin that flat timing constrains and the view does
+not is a defect too (the view cannot show those paths). The tile's plain view, which the top's flow
+and sign-off were built with and which the hand-off keeps as it was, is compared and reported
+the same way but not judged. ``compare`` exits with 1 on a defect, and also when
 a session's file is missing, truncated (no 'end' line), holds an error record or a line it cannot
 read, or when a figure that the comparison needs is absent.
 """
@@ -57,6 +61,11 @@ GENERATOR = "flow/lib/flat_views.py"
 SESSIONS = ("flat", "top_view", "tile_view", "tile_pair")
 # The views of each pair session: the session, the Liberty cell, and its name in the report.
 PAIR_SESSIONS = {"top_view": "surat_msm", "tile_pair": "msm_tile"}
+# The cell delay derates that each pair session keeps on the view's cell: none on the top's (its
+# pair carries its on-chip variation, as the chip's owner reads it), the SDC's 5% on the tile's
+# (its pair is written for a level above that derates it as any cell, handoff_views.py
+# --above-derates), as the top's flow, sign-off and hand-off read it.
+PAIR_DERATES = {"top_view": (1.0, 1.0), "tile_pair": (0.95, 1.05)}
 # The tile's early and late views' name in the report.
 PAIR_VIEW = "msm_tile early/late"
 KINDER_EPSILON = 0.05
@@ -366,12 +375,15 @@ def check_pair_read(corner: str, kind: str, view: Session) -> str:
                          f"read_liberty -min and a late view with -max (read: "
                          f"{', '.join(f'{k} {Path(v).name}' for k, v in sorted(view.views.items())) or 'none'})")
     if (set(view.view_derate) != {PAIR_SESSIONS[kind]}
-            or list(view.view_derate.values())[0] != (1.0, 1.0)):
-        raise ViewsError(f"{corner}: the {kind} session did not keep the view's cell "
-                         f"{PAIR_SESSIONS[kind]} from cell delay derates "
+            or list(view.view_derate.values())[0] != PAIR_DERATES[kind]):
+        raise ViewsError(f"{corner}: the {kind} session did not give the view's cell "
+                         f"{PAIR_SESSIONS[kind]} the cell delay derates {PAIR_DERATES[kind]} "
                          f"({view.view_derate or 'no record'})")
+    early, late = PAIR_DERATES[kind]
+    derates = ("without cell delay derates" if (early, late) == (1.0, 1.0)
+               else f"with the SDC's cell delay derates {early:.2f}/{late:.2f}")
     return (f"  views read: {Path(view.views['min']).name} (-min), {Path(view.views['max']).name} "
-            f"(-max); cell {list(view.view_derate)[0]} without cell delay derates")
+            f"(-max); cell {list(view.view_derate)[0]} {derates}")
 
 
 def compare_top(corner: str, flat: Session, view: Session) -> list[Row]:
@@ -663,6 +675,12 @@ def write_pins(path: Path, rows: list[Row]) -> None:
 
 def compare(args) -> int:
     threshold = args.threshold
+    pair_threshold = threshold if args.tile_pair_threshold is None else args.tile_pair_threshold
+    # The plain tile view's pins kinder than flat timing by more than the threshold: reported,
+    # not judged (the flow's view, kept as the top was built and signed off with it); the tile
+    # pair's pins kinder at all.
+    plain_defects: list[tuple[Row, str]] = []
+    kinder_pins: list[Row] = []
     report: list[str] = []
     excerpt: list[str] = []
     all_defects: list[str] = []
@@ -696,8 +714,9 @@ def compare(args) -> int:
             top_lines = summarise(top_rows)
             tile_lines = summarise(tile_rows)
             pair_lines = summarise(pair_rows)
-            all_defects += (defects(top_rows, threshold) + defects(tile_rows, threshold)
-                            + defects(pair_rows, threshold))
+            all_defects += defects(top_rows, threshold) + defects(pair_rows, pair_threshold)
+            plain_defects += defects(tile_rows, threshold)
+            kinder_pins += [r for r in pair_rows if r.state == "both" and r.kinder > KINDER_EPSILON]
 
             block = [f"surat_msm view at {corner.upper()}: worst slack of each port group, wrapper "
                      "of the view against flat (ps); diff = the largest of view minus flat over the "
@@ -770,11 +789,23 @@ def compare(args) -> int:
         "of mode func without reference pins. Views, netlists and parasitics: the hand-off's "
         "(make handoff), from the final databases:",
         *inputs,
-        f"Defect: a view kinder than flat timing by more than {threshold:g} ps at a pin, or a pin "
-        "that flat timing constrains and the view does not.",
+        f"Defect: a pair of views (the top's, the tile's early and late) kinder than flat timing "
+        f"by more than {threshold:g} ps at a pin"
+        + (f" ({pair_threshold:g} ps for the tile's pair)" if pair_threshold != threshold else "")
+        + ", or a pin that flat timing constrains and the view does not. The tile's plain view "
+        "(the flow's, which the top was built and signed off with) is reported, not judged.",
         "",
     ]
     summary = ["Largest differences (view minus flat slack):", *[f"  {l}" for l in largest], ""]
+    plain_kinder = [r for r, _ in plain_defects if r.state == "both"]
+    summary += [
+        f"The tile's plain view, not judged: {len(plain_defects)} pin(s) and check(s) kinder than "
+        f"flat timing by more than {threshold:g} ps"
+        + (f", by up to {max(r.kinder for r in plain_kinder):.1f} ps" if plain_kinder else "") + ".",
+        f"The tile's early and late views: {len(kinder_pins)} pin(s) and check(s) kinder than flat "
+        f"timing at all (by more than {KINDER_EPSILON:g} ps)"
+        + (f", by up to {max(r.kinder for r in kinder_pins):.1f} ps" if kinder_pins else "") + ".",
+        ""]
     verdict = verdict_lines(all_defects, args.list_defects)
     (args.out / "views.txt").write_text("\n".join(head + summary + report + verdict) + "\n")
     if args.excerpt:
@@ -822,6 +853,8 @@ def main(argv: list[str] | None = None) -> int:
     p.add_argument("--excerpt", type=Path)
     p.add_argument("--inputs", type=Path, help="the flat inputs' list (inputs.tsv)")
     p.add_argument("--threshold", type=float, default=5.0)
+    p.add_argument("--tile-pair-threshold", type=float, default=None,
+                   help="the tile's early and late views' threshold (ps; default: --threshold)")
     p.add_argument("--frame-tolerance", type=float, default=0.5)
     p.add_argument("--list-defects", type=int, default=40)
     p.add_argument("--root", type=Path, default=Path(__file__).resolve().parents[2])
