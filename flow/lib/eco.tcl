@@ -542,6 +542,17 @@ proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock
     msm::eco::note "clock leaves mended: [msm::eco::size_clock_leaves $clock_slew_ps]"
   }
   msm::eco::legalise_and_release $before
+  # Hold once more on the legalised placement: the legaliser moves the new
+  # cells to free sites, and in the build of commit 21bc834 two input-port
+  # paths of the top read 32.7 ps less hold on extracted wires than on the
+  # repair's view (-12.7 ps at FF against a 20 ps margin). The cells that this
+  # adds are legalised the same way.
+  msm::eco::use_placement_estimate
+  msm::eco::note [msm::eco::slack_line "after the legaliser (repair's view)"]
+  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose
+  msm::eco::note_repair_view
+  msm::eco::legalise_and_release $before
   global_route -end_incremental -congestion_report_file \
     [file join $::env(REPORTS_DIR) congestion_eco_$index.rpt]
   msm::eco::release_changed_wires
