@@ -67,7 +67,13 @@ HANDOFF_PLAIN_KEPT := msm_tile
 # A margin (ps) that a level's early and late views carry on every setup and
 # hold requirement and clock-to-output, the less kind way (handoff_views.py
 # --margin); none unless set. $(HANDOFF_VIEW_MARGIN_LEVEL)
-HANDOFF_VIEW_MARGIN_msm_tile ?= 0
+# The tile's pair: 4 ps, for what its tables do not model at the top's nets
+# (make flat-views at 6afeea4 with the min input capacitances estimated: the
+# earliest clock-to-output up to 2.8 ps kinder at SS at outputs whose lumped
+# load the top's wires shield in part, the latest 3.3 ps kinder at FF at
+# u_tile5/scan_out[1], whose transition at the far end of the top's 22 fF net
+# the lumped table understates); the top's flow is to read this pair.
+HANDOFF_VIEW_MARGIN_msm_tile ?= 4
 HANDOFF_VIEW_MARGIN_surat_msm ?= 0
 handoff_plain_kept = $(filter $(1),$(HANDOFF_PLAIN_KEPT))
 # The Liberty files of a level in the hand-off. $(call handoff_libs,LEVEL)
@@ -232,7 +238,7 @@ handoff-view-$(1)-$(2): handoff-inputs $(if $(HANDOFF_VIEW_SDC_$(1)),handoff-sdc
 	@test -s $(call handoff_results,$(1))/$(1)_$(2).lib || { echo "handoff: no $(1)_$(2).lib"; exit 1; }
 	$(if $(call handoff_early_late,$(1)),@cd $(HANDOFF_ROOT) && python3 flow/lib/handoff_views.py write \
 	  --lib $(call handoff_results,$(1))/$(1)_$(2).lib --figures $(call handoff_results,$(1))/$(1)_$(2).figures.tsv \
-	  --require "load_tables clock_slews driven" --margin $(or $(HANDOFF_VIEW_MARGIN_$(1)),0) \
+	  --require "load_tables clock_slews driven pin_caps" --margin $(or $(HANDOFF_VIEW_MARGIN_$(1)),0) \
 	  --early $(call handoff_results,$(1))/$(1)_$(2)_early.lib --late $(call handoff_results,$(1))/$(1)_$(2)_late.lib)
 endef
 $(foreach l,$(HANDOFF_LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(eval $(call handoff_view_rules,$(l),$(c)))))

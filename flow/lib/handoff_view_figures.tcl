@@ -71,6 +71,7 @@
 #                   (through the SDC's driving cell, from its input)
 #   drive   PIN RF early late   the driving cell's delay into the view's
 #                   pin capacitance as a lumped load (with the derates)
+#   pin_cap PIN MIN MAX  an input's net capacitance (pins and wire, fF)
 #   end
 
 namespace eval view_figures {
@@ -360,6 +361,24 @@ proc view_figures::run { } {
   phase "outputs at the SDC's loads"
   set_load -pin_load 0 $outputs
   set_load -wire_load 0 $outputs
+  # Each input's net capacitance (pins and wire, fF), min and max: the view's
+  # pin capacitance is write_timing_model's max; the early view takes the
+  # min, with which the level above's early (min) analysis loads the pin
+  # (at a tile's clock pin in the top the max made the early clock 2.4 ps
+  # late at SS, make flat-views at 6afeea4).
+  set scene [sta::cmd_scene]
+  # Inputs only: at an output the timer keeps the port load of its first
+  # reduction in the net's capacitance (OpenSTA 3.1, tests/cases/handoff_views/rc_block).
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set net [port_net $name]
+    set caps {}
+    foreach min_max { min max } {
+      lappend caps [format %.5f [expr { ([$net pin_capacitance $scene $min_max] \
+        + [$net wire_capacitance $scene $min_max]) * 1e15 }]]
+    }
+    row pin_cap $name {*}$caps
+  }
   set period [tcl::mathfunc::min {*}[lmap c $clocks { get_property $c period }]]
   create_clock -name $launch -period $period
   # The launch clock shares no period with apb_pclk; the margins do not depend

@@ -72,14 +72,14 @@ VIEW_SLEW = 20.0
 # their word counts: the outputs' arrivals and transitions at the external loads of the tables,
 # the clock transitions and the figures there, and the inputs through the SDC's driving cell.
 EXTRA_ROWS = {"output_load": 8, "output_slew": 6, "clock_slew": 2, "input_clock": 8,
-              "output_clock": 8, "input_driven": 7, "drive": 5}
+              "output_clock": 8, "input_driven": 7, "drive": 5, "pin_cap": 4}
 # Templates of the tables: setup and hold over the data pin's and the clock pin's transition,
 # clock-to-output over the clock pin's transition and the load, output transition over the load.
 CHECK2_TEMPLATE = "msm_check_slew2"
 CLOCK_LOAD_TEMPLATE = "msm_clock_load"
 LOAD_TEMPLATE = "msm_load"
 # What the hand-off requires of the figures (handoff_views.py write --require ...).
-REQUIREMENTS = ("load_tables", "clock_slews", "driven")
+REQUIREMENTS = ("load_tables", "clock_slews", "driven", "pin_caps")
 
 
 class ViewError(Exception):
@@ -122,6 +122,8 @@ def read_figures(text: str, source: str = "figures") -> dict[tuple, tuple[float,
             try:
                 if words[0] == "clock_slew":
                     figures[("clock_slew", float(words[1]))] = (float(words[1]), None)
+                elif words[0] == "pin_cap":
+                    figures[("pin_cap", words[1])] = (float(words[2]), float(words[3]))
                 elif words[0] == "drive":
                     figures[("drive", words[1], words[2])] = (float(words[3]), float(words[4]))
                 elif words[0] == "output_slew":
@@ -386,7 +388,7 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
         raise ViewError("the view has no setup, hold or clock-to-output value")
     out: dict[str, list[str | None]] = {role: list(lines) for role in ROLES}
     extra_kinds = ("input_slew", "view_slew", "clock_slew", "input_clock", "output_clock",
-                   "output_load", "output_slew", "input_driven", "drive")
+                   "output_load", "output_slew", "input_driven", "drive", "pin_cap")
     used = set(k for k in figures if k[0] in extra_kinds)
     problems = []
     slews, tables = slew_tables(figures)
@@ -406,8 +408,40 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
     loads = sorted({k[6] for k in output_load})
     driven = kinds(figures, "input_driven")
     drive = {k[1:]: v for k, v in figures.items() if k[0] == "drive"}
+    # The input pins' capacitance: write_timing_model's is the net's max; the early view takes
+    # the min (rows 'pin_cap'), which the level above's early analysis sees.
+    pin_caps = {k[1]: v for k, v in figures.items() if k[0] == "pin_cap"}
+    role_caps: dict[str, dict[str, float]] = {"early": {}, "late": {}}
+    cap_lines: dict[str, int] = {}
+    current = None
+    direction = None
+    for number, line in enumerate(lines):
+        m = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
+        if m:
+            current = m.group(1)
+            direction = None
+            continue
+        m = re.match(r"\s*direction\s*:\s*(\w+)", line)
+        if m:
+            direction = m.group(1)
+        m = re.match(r"\s*capacitance\s*:\s*([-\d.eE+]+)\s*;", line)
+        if m and current is not None and current not in cap_lines:
+            cap_lines[current] = number
+            own = float(m.group(1))
+            role_caps["late"][current] = own
+            role_caps["early"][current] = own
+            if pin_caps and direction == "input":
+                if current not in pin_caps:
+                    problems.append(f"{current}: no capacitance figure")
+                    continue
+                low, high = pin_caps[current]
+                if abs(high - own) > max(tolerance, 0.01) or low > high + tolerance:
+                    problems.append(f"{current}: the net's capacitance {low:.4f} to {high:.4f} fF "
+                                    f"against the view's {own:.4f} fF")
+                    continue
+                role_caps["early"][current] = low
     for name, present in (("load_tables", bool(loads)), ("clock_slews", bool(clock_slews)),
-                          ("driven", bool(driven) and bool(drive))):
+                          ("driven", bool(driven) and bool(drive)), ("pin_caps", bool(pin_caps))):
         if name in require and not present:
             problems.append(f"no figures for {name.replace('_', ' ')}")
     shifts = {"setup": [], "hold": [], "late": [], "early": [], "hold_drive": []}
@@ -537,6 +571,8 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
             # The arrivals measured at each external load: the table over the pin's capacitance
             # plus the load, and the port's transitions there.
             index = [arc.capacitance + x for x in loads]
+            role_index = {role: [role_caps[role].get(arc.pin, arc.capacitance) + x for x in loads]
+                          for role in ROLES}
             slew_arc = slew_arcs.get((arc.pin, arc.clock, arc.edge, arc.rf))
             if slew_arc is None:
                 problems.append(f"{where}: no output transition table")
@@ -577,13 +613,14 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
                         deltas.append(output_clock[k] - figures[keys[role]][0])
                     if len(deltas) != len(clock_slews):
                         break
-                    text = group_text(lines[arc.header], CLOCK_LOAD_TEMPLATE, clock_slews, index,
-                                      [[v + d for v in values] for d in deltas])
+                    text = group_text(lines[arc.header], CLOCK_LOAD_TEMPLATE, clock_slews,
+                                      role_index[role], [[v + d for v in values] for d in deltas])
                 else:
-                    text = group_text(lines[arc.header], LOAD_TEMPLATE, index, None, [values])
+                    text = group_text(lines[arc.header], LOAD_TEMPLATE, role_index[role], None,
+                                      [values])
                 replace(role, arc, text)
-                replace(role, slew_arc, group_text(lines[slew_arc.header], LOAD_TEMPLATE, index,
-                                                   None, [slews_by_role[role]]))
+                replace(role, slew_arc, group_text(lines[slew_arc.header], LOAD_TEMPLATE,
+                                                   role_index[role], None, [slews_by_role[role]]))
     # An output without clock-to-output arcs (one that no register reaches) has a load and
     # no other figure; the transitions and the drive figures of pins that have no arc of
     # their kind are not used.
@@ -593,6 +630,11 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
                         f"{' '.join(str(w) for w in extra[0])}")
     if problems:
         raise ViewError(f"{len(problems)} problem(s): " + "; ".join(problems[:6]))
+    if pin_caps:
+        for pin, number in cap_lines.items():
+            out["early"][number] = re.sub(r"(capacitance\s*:\s*)[-\d.eE+]+",
+                                          lambda m: f"{m.group(1)}{role_caps['early'][pin]:.4f}",
+                                          lines[number])
     template_text = templates(slews if (slews or clock_slews) else [],
                               clock_slews, loads)
     if clock_slews and not slews:
@@ -738,6 +780,9 @@ def skeleton(text: str) -> list[tuple[int, str]]:
                 in_group = False
                 out.append((number, s))
             continue
+        if re.match(r"capacitance\s*:", s):
+            out.append((number, "capacitance"))
+            continue
         out.append((number, line))
     return out
 
@@ -751,7 +796,7 @@ def check_plain_pair(plain_text: str, early_text: str, late_text: str,
     least the plain view's (the derates only add margin)."""
     faults = []
     try:
-        plain_arcs, _, _ = liberty_arcs(plain_text.split("\n"))
+        plain_arcs, plain_caps, _ = liberty_arcs(plain_text.split("\n"))
     except ViewError as error:
         return [f"the plain view: {error}"]
     plain_skeleton = skeleton(plain_text)
@@ -770,10 +815,17 @@ def check_plain_pair(plain_text: str, early_text: str, late_text: str,
             faults.append(f"the {role} view differs from the plain view outside the check and "
                           f"clock-to-output values, first at line {other[0]} ({len(other)} lines)")
         try:
-            pair_arcs = {key(a): a for a in liberty_arcs(body.split("\n"))[0]}
+            found, pair_caps, _ = liberty_arcs(body.split("\n"))
+            pair_arcs = {key(a): a for a in found}
         except ViewError as error:
             faults.append(f"the {role} view: {error}")
             continue
+        # Pin capacitances: the late view's the plain view's, the early view's no larger.
+        for pin, cap in plain_caps.items():
+            mine = pair_caps.get(pin)
+            if mine is None or mine > cap + tolerance or (role == "late" and mine < cap - tolerance):
+                faults.append(f"{pin}: capacitance {mine} in the {role} view against the plain "
+                              f"view's {cap}")
         for arc in plain_arcs:
             if arc.kind != "input":
                 continue
