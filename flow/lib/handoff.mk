@@ -68,7 +68,7 @@ HANDOFF_PLAIN_KEPT := msm_tile
 # hold requirement and clock-to-output, the less kind way (handoff_views.py
 # --margin); none unless set. $(HANDOFF_VIEW_MARGIN_LEVEL)
 # The tile's pair: 4 ps, for what its tables do not model at the top's nets
-# (make flat-views at 6afeea4 with the min input capacitances estimated: the
+# (make flat-views at 26dbab0 with the min input capacitances estimated: the
 # earliest clock-to-output up to 2.8 ps kinder at SS at outputs whose lumped
 # load the top's wires shield in part, the latest 3.3 ps kinder at FF at
 # u_tile5/scan_out[1], whose transition at the far end of the top's 22 fF net

@@ -365,7 +365,7 @@ proc view_figures::run { } {
   # pin capacitance is write_timing_model's max; the early view takes the
   # min, with which the level above's early (min) analysis loads the pin
   # (at a tile's clock pin in the top the max made the early clock 2.4 ps
-  # late at SS, make flat-views at 6afeea4).
+  # late at SS, make flat-views at 26dbab0).
   set scene [sta::cmd_scene]
   # Inputs only: at an output the timer keeps the port load of its first
   # reduction in the net's capacitance (OpenSTA 3.1, tests/cases/handoff_views/rc_block).
