@@ -264,7 +264,7 @@ def test_pair_of_the_block_is_a_pair(block):
 
 RC_BLOCK = CASES / "rc_block"
 NEW_ROWS = ("output_load\t", "output_slew\t", "clock_slew\t", "input_clock\t", "output_clock\t",
-            "input_driven\t", "drive\t")
+            "input_driven\t", "drive\t", "pin_cap\t")
 
 
 @pytest.fixture(scope="module")
@@ -336,6 +336,18 @@ def test_rc_pair_has_load_and_clock_tables(rc_block):
     late = (out / "rcb_late.lib").read_text()
     assert handoff_views.check_pair(early, late) == []
     assert handoff_views.check_plain_pair((out / "rcb.lib").read_text(), early, late) == []
+    # The early view's input capacitances are the nets' min (the level above's early analysis),
+    # the late view's write_timing_model's max: 46.40 and 46.65 fF at d.
+    early_caps = handoff_views.liberty_arcs(early.split("\n"))[1]
+    late_caps = handoff_views.liberty_arcs(late.split("\n"))[1]
+    plain_caps = handoff_views.liberty_arcs((out / "rcb.lib").read_text().split("\n"))[1]
+    assert late_caps == plain_caps and early_caps["d"] < late_caps["d"] - 0.2, (early_caps, late_caps)
+    assert early_caps["q"] == late_caps["q"], (early_caps, late_caps)
+    # Planted: an early view whose input capacitance lies above the plain view's.
+    planted_early = early.replace(f"capacitance : {early_caps['d']:.4f};", "capacitance : 50.0000;")
+    assert planted_early != early
+    faults = handoff_views.check_plain_pair((out / "rcb.lib").read_text(), planted_early, late)
+    assert faults and "d: capacitance 50.0 in the early view" in faults[0], faults
     # The latest clock-to-output grows with the clock's transition and with the load.
     for a in outputs:
         rows = [a.values[i * 6:(i + 1) * 6] for i in range(6)]
