@@ -255,6 +255,14 @@ What the views carry, in ps, at the corner of the file:
   the port (the table's points are the pin's capacitance plus those loads), and the change with
   the clock's transition measured without port loads;
 * the output transitions (template ``msm_load``), measured at the port at the same loads;
+* the input pins' capacitance: in the late view ``write_timing_model``'s, the net's largest (pins
+  and wire); in the early view the net's smallest, with which the level above's early analysis
+  loads the pin (with the largest, a tile's clock pin in the top took 2.99 fF in the early
+  analysis against flat timing's 2.13 fF, and the tile's early clock came 2.35 ps late at SS);
+* for the tile's pair only, a margin of 4 ps (``HANDOFF_VIEW_MARGIN_msm_tile``,
+  ``handoff_views.py --margin``): every setup and hold requirement and the latest
+  clock-to-output 4 ps larger, the earliest 4 ps smaller, for what its tables do not model at the
+  top's nets (section The tile's early and late views);
 * the clock tree paths of ``clk`` and ``apb_pclk``, as ``write_timing_model`` wrote them
   (without derates).
 
@@ -323,8 +331,18 @@ to the flow's, byte for byte), the tile hands off ``msm_tile_CORNER_early.lib`` 
 above: in the session of the tile's plain view of the corner, after ``write_timing_model``,
 ``flow/lib/handoff_view_figures.tcl`` measures every arc with the tile's SDC derates (5% on cells
 and wires) and without, and the inputs' setup and hold at the tables' transitions, and
-``flow/lib/handoff_views.py`` writes the pair from the plain view. The
-clock-to-output tables are set at the tile SDC's load (5 fF at every output). A level above reads
+``flow/lib/handoff_views.py`` writes the pair from the plain view, with every table the top's
+pair has (above). The tile's pair alone carries a margin of 4 ps on every requirement and
+clock-to-output, the less kind way (``HANDOFF_VIEW_MARGIN_msm_tile``): the top's flow is to read
+this pair, which should therefore be nowhere kinder than flat timing, and two things remain that
+its tables do not model at the top's nets: the clock-to-output and output transition are measured
+with the load lumped at the tile's pin, where the top's wires shield part of it (before the
+margin the earliest clock-to-output was up to 2.8 ps late at SS, estimated from ``make
+flat-views`` at 26dbab0 less the 2.35 ps of the early clock), and the late view's transition at
+``u_tile5/scan_out[1]``, degraded along the top's 22 fF net, reaches its load 28.6 ps faster than in
+flat timing at FF (119.3 against 147.8 ps), which shortens the buffer's delay behind it by 2.9 ps
+of the 3.3 ps by which that pin was kinder (Flat timing across the hierarchy, section Views
+against flat timing). A level above reads
 them as the chip reads the top's: ``read_liberty -min`` the early view, ``-max`` the late view, and
 no cell delay derates on the tile's cells.
 
@@ -452,16 +470,13 @@ Limits
 * One RC corner (the kit's rules hold one model).
 * The memories have typical views only and no layout in the kit; the chip brings both.
 * The tile's plain views do not carry on-chip variation or the earliest clock-to-output (above);
-  its early and late views, and the top's, which are measured with them, do. Both pairs' setup
-  and hold are tables over the input pin's transition (10 to 320 ps) with the clock pin's at the
-  20 ps of the view session: the setup and hold against the clock pin's transition (17 to 199 ps
-  at the tiles' clock pins in the top) and the clock-to-output against it are not measured. In
-  ``make flat-views`` at commit 96aaff8 (Flat timing across the hierarchy, section Setup and hold
-  over the input transition) the tile's pair is within 5.0 ps of flat timing at SS and 12.6 ps
-  at FF (the clock-to-output at a 22.2 fF load, below); the top's pair within 4.7 ps for setup
-  and 9.2 ps for hold at SS (``grid_dr_ready``, for a cause not yet established; 10.2 ps with
-  scalars at 20 ps), 10.6 and 5.4 ps at FF.
-* The top's clock-to-output tables are exact at the hand-off SDC's load (5 fF); at other loads
-  their slope is the driver's at the lumped load, which takes no account of the output wire's
-  resistance. Output transitions and the clock tree paths are ``write_timing_model``'s, without
-  derates.
+  its early and late views, and the top's, which are measured with them, do.
+* Both pairs' tables are measured with each input's and the clock's transition, and each output's
+  load, set at the block's own pins; a level above loads an input pin, and is loaded by an output
+  pin, as a lumped capacitance. Hold at the inputs is measured through the hand-off SDC's driving
+  cell and is exact for that cell; another driver at the chip is not modelled. The outputs'
+  tables take the load lumped at the pin, so a resistive net of the level above gets earliest
+  arrivals that are a few ps late and transitions that are fast at its far end (above); the tile's
+  pair carries a 4 ps margin for it, the top's pair none.
+* Output transitions are measured without derates (the timer does not derate transitions); the
+  clock tree paths are ``write_timing_model``'s, without derates.

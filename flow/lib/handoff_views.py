@@ -430,7 +430,8 @@ def write_views(lib_text: str, figures: dict, tolerance: float, source: str,
             own = float(m.group(1))
             role_caps["late"][current] = own
             role_caps["early"][current] = own
-            if pin_caps and direction == "input":
+            # A supply pin (VDD, VSS: an input without capacitance or figure) keeps its 0.
+            if pin_caps and direction == "input" and not (current not in pin_caps and own == 0.0):
                 if current not in pin_caps:
                     problems.append(f"{current}: no capacitance figure")
                     continue
