@@ -492,3 +492,23 @@ def test_margin_moves_every_value_the_less_kind_way(tmp_path):
             assert b.values == pytest.approx([v + step for v in a.values]), (role, a, b)
     with pytest.raises(handoff_views.ViewError, match="less kind"):
         handoff_views.write_views(lib, figures, 0.01, "view.lib", margin=-1.0)
+
+
+def test_early_capacitance_and_supply_pins(tmp_path):
+    # With the input nets' capacitance in the figures, the early view takes the min; a supply pin
+    # (an input without capacitance and without a figure) keeps its 0, a signal input without a
+    # figure is refused.
+    lib = (PLANTED / "view.lib").read_text().replace(
+        '    pin("clk") {', '    pin("VDD") {\n      direction : input;\n      capacitance : 0.0000;\n'
+        '    }\n    pin("clk") {', 1)
+    figures = handoff_views.read_figures((PLANTED / "good.tsv").read_text())
+    figures[("pin_cap", "clk")] = (0.45, 0.5199)
+    figures[("pin_cap", "d")] = (0.47, 0.5199)
+    texts, _ = handoff_views.write_views(lib, figures, 0.01, "view.lib")
+    early = handoff_views.liberty_arcs(texts["early"].split("\n"))[1]
+    late = handoff_views.liberty_arcs(texts["late"].split("\n"))[1]
+    assert early["clk"] == 0.45 and early["d"] == 0.47 and early["VDD"] == 0.0, early
+    assert late["clk"] == 0.5199 and late["d"] == 0.5199, late
+    del figures[("pin_cap", "d")]
+    with pytest.raises(handoff_views.ViewError, match="d: no capacitance figure"):
+        handoff_views.write_views(lib, figures, 0.01, "view.lib")
