@@ -53,8 +53,10 @@ FV_DESIGN_CONFIG ?= $(FV_ROOT)/flow/surat_msm/config.mk
 FV_OUT ?= $(FV_ROOT)/build/flat/views
 FV_RUNS ?= $(FV_ROOT)/runs/flat/views.txt
 FV_THRESHOLD ?= 5
-# The tile's early and late views' own threshold (ps), which the top's flow is to read.
-FV_TILE_PAIR_THRESHOLD ?= $(FV_THRESHOLD)
+# The tile's early and late views' own threshold (ps): the top's flow is to read
+# that pair, which is to be nowhere kinder than flat timing (0.05 ps: the
+# figures' rounding).
+FV_TILE_PAIR_THRESHOLD ?= 0.05
 FV_STA ?= sta
 # Paths to write beside each session's figures (sessions/SESSION.paths.txt), as
 # 'from:PORT to:PORT through:PIN' words, e.g. FV_PATHS=from:grid_dr_ready.
