@@ -225,7 +225,9 @@ of 3175c3f), before the view script left out the SDC's driving cells (commit d20
 ``write_timing_model``'s one view per corner for both levels. The subsection The top's early and
 late views gives the runs on the hand-off of release 1.0 before and after the top's views became
 a pair with the SDC's derates, and the subsection The tile's early and late views the run after
-the tile's views became one too; ``runs/flat/views.txt`` holds the last.
+the tile's views became one too; the subsection Through the driving cell, at several loads and
+clock transitions the runs on the build of 2026-12-24, of which ``runs/flat/views.txt`` holds
+the last.
 
 The top's early and late views
 ------------------------------
@@ -437,8 +439,85 @@ established. The tile pair's hold is at most 33.6 ps pessimistic (``u_tile4/op_o
 and the top's 24.1 ps (``scan_in[9]``). The remaining setup figures are the tile's
 clock-to-output at ``scan_out`` under the top's 22.2 fF load.
 
-The outputs' clock-to-output does not follow the clock pin's transition, nor the setup and hold
-the related pin's (the tile's clock pins see 17 to 199 ps in the top): both are open.
+The outputs' clock-to-output did not follow the clock pin's transition, nor the setup and hold
+the related pin's (the tile's clock pins see 17 to 199 ps in the top); the next subsection
+measures both.
+
+Through the driving cell, at several loads and clock transitions
+----------------------------------------------------------------
+
+Three changes to both pairs (Surat-MSM hand-off views, section Liberty views), made on the build
+of 2026-12-24 (``make final`` of commit a3fd6be; tile final 02:35 UTC, top 04:02 UTC):
+
+* hold at the inputs measured through the hand-off SDC's driving cell (``BUFx2``), plus that
+  cell's delay into the view's pin capacitance as a lumped load;
+* clock-to-output and output transition tables measured at external loads of 0 to 80 fF;
+* setup, hold and clock-to-output over the clock pin's transition (10 to 320 ps).
+
+``make handoff`` with that code (commit a8aefe7, started 04:12 UTC, 1884 s on cores 8 to 14,
+every check passed) and ``make flat-views`` at 26dbab0 (04:51 UTC, 4 minutes;
+``FV_PATHS='from:grid_dr_ready to:scan_out[11] through:u_tile5/scan_out[1]
+from:grid_ld_data[0]'``). The cause at ``grid_dr_ready``, read from its hold path in the ``flat``
+and the ``top_view`` session: in flat timing the driving cell's delay to the loads of the routed
+18.2 fF net is 66.5 ps (the timer counts a driving cell's delay, the net's wire included, into
+the edges from the port to its loads, here to ``input604/A``); in the wrapper the driving cell
+drives the view's pin, 18.3 fF lumped, in 45.9 ps, and the view's requirement, measured from an
+ideal 20 ps edge at the port, holds the wire's own delay behind that edge as well. The two
+count the wire twice, and the view's data came late: hold kinder. Measured through the same
+driving cell and raised by its delay into the lumped pin, the requirement rose by 9.6 ps (rising
+data) and 7.2 ps (falling) at SS; every input of the top is now within flat timing for hold
+(``grid_*`` in: -0.2 ps at SS and FF, was 9.2 and 5.4 ps kinder). The test case
+``tests/cases/handoff_views/rc_block`` shows the same (a 3 kOhm, 45 fF input net: 17.1 ps kinder
+before, 0.2 ps pessimistic after).
+
+At the tile, the loads' tables brought ``u_tile5/scan_out[1]`` at FF from 12.6 ps kinder to
+3.3 ps: at its 22.2 fF in the top the measured table is 1.75 ps/fF steep (5 to 20 fF, rising,
+latest), ``write_timing_model``'s 1.16 ps/fF. What remained was one offset at most of the tile's
+pins: the inputs' setup up to 3.7 ps kinder and the outputs' hold up to 5.2 ps at SS. The path
+through ``u_tile5/scan_out[1]`` in both sessions gives it: in the early analysis the top's
+``msm_clk_u_tile5_0`` drives 2.99 fF in the ``tile_pair`` session (the view's clock pin,
+2.82 fF, the net's largest capacitance) against 2.13 fF in flat timing, and the tile's clock
+pin is reached 2.35 ps later (230.96 against 228.61 ps at SS); the late analysis agrees within
+0.1 ps (2.99 against 2.93 fF). A late capture clock makes the inputs' setup kinder, a late launch
+the outputs' hold. Since commit 9ea3db7 the early view's input pins carry the net's smallest
+capacitance.
+
+Two things remain that the tables do not model at the top's nets, both at outputs: the load is
+measured lumped at the tile's pin, where the top's resistive wires shield part of it (the
+earliest arrival late by up to about 2.8 ps at SS, the 5.2 ps less the 2.35 ps of the clock),
+and the late view's transition at ``u_tile5/scan_out[1]``, degraded along the top's net in the
+``tile_pair`` session, reaches ``wire1968/A`` at 119.3 ps against 147.8 ps in flat timing at FF,
+so that buffer is 2.9 ps faster (27.1 against 30.0 ps) of the 3.3 ps by which the pin was kinder.
+The tile's pair carries a 4 ps margin for them (``HANDOFF_VIEW_MARGIN_msm_tile``), since the top's
+flow is to read that pair; the top's pair carries none.
+
+With both (``make handoff`` at 4de7b0b, 05:08 to 05:35 UTC, 1608 s, every check passed; the figures
+took 191 to 197 s of each tile view session and 171 to 302 s of each top view session, against 56
+to 59 s and 115 to 119 s at 96aaff8) ``make flat-views`` passes: at c3a3f14 (05:44 UTC,
+``runs/flat/views.txt``; the same figures at 4de7b0b with the tile pair judged by 5 ps) "No
+defect.", and "The tile's early and late views: 0 pin(s) and check(s) kinder than flat timing at
+all". Largest view minus flat slack (ps; negative: nowhere kinder), and the pins or ports kinder
+by more than 5 ps:
+
+==========================  ======================  ======================  ======================
+pair and check              96aaff8 SS / FF         26dbab0 SS / FF         c3a3f14 SS / FF
+==========================  ======================  ======================  ======================
+top pair, setup             4.7 / 10.6              4.6 / 3.1               0.7 / 0.7
+top pair, hold              9.2 / 5.4               6.5 / 2.7               0.8 / 0.9
+tile pair, setup            5.0 / 12.6              3.7 / 3.3               -3.8 / -0.7
+tile pair, hold             3.7 / 3.3               5.2 / 2.3               -2.3 / -3.2
+pins over 5 ps (pairs)      14                      8                       0
+==========================  ======================  ======================  ======================
+
+The run of 96aaff8 was on the build of c49160a, the other two on the build of 2026-12-24; the
+tile's plain view gives the same figures on both (52.7 / 39.1 ps at SS), and it is reported, not
+judged (3836 pins and checks kinder by more than 5 ps). The top's ports are now within 0.9 ps of
+flat timing at every group, its most pessimistic ports ``scan_in[9]`` (hold, 29.9 ps at SS) and
+``grid_dr_ready`` (setup, 16.6 ps at SS). Without its 4 ps margin the tile's pair would be kinder
+by up to 3.3 ps (setup at ``u_tile5/scan_out[1]``, FF) and 1.7 ps (hold at ``u_tile7/scan_out[0]``,
+SS): every figure of the pair moves by the margin. The top's view sessions read the pair with its
+margin, and the top's view is within 0.9 ps as above; the top's flow, once it reads the pair,
+pays 4 ps on every path through a tile pin.
 
 Method
 ------
