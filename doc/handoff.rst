@@ -463,6 +463,16 @@ for setup (at ``op_*`` inputs) and 3.7 ps for hold. By the 5 ps rule the top's v
 defect at 37 ports for setup and 45 for hold at SS (9 and 5 at FF), and the tile's pair at 900
 tile pins for setup at SS (764 at FF) and at none for hold.
 
+On the build of 2026-12-24 (``make final`` of commit a3fd6be), with both pairs' hold measured
+through the driving cell, their clock-to-output and output transitions measured at six loads,
+their tables over the clock pin's transition, the early views' input capacitances the smallest
+and the tile pair's 4 ps margin, ``make handoff`` at 4de7b0b (1608 s on cores 8 to 14, every
+check passed) and ``make flat-views`` at c3a3f14 find no defect: the top's pair is within 0.8 ps
+of flat timing at SS and 0.9 ps at FF at every port, the tile's pair nowhere kinder than flat
+timing (its largest -0.7 ps, setup at ``u_tile5/scan_out[1]``, FF); the tile's plain view,
+reported and not judged, is kinder by up to 52.7 ps as before (Flat timing across the hierarchy,
+section Through the driving cell, at several loads and clock transitions).
+
 Limits
 ======
 
