@@ -90,3 +90,5 @@ both,flat,11.7,,8.1,,,,,7fda1bf,2026-12-23,records/025-clean-signoff-one-run.rst
 msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,7fda1bf,2026-12-23,records/026-release-bars-handoff-pairs.rst,"--release on the build of c49160a: SIGNOFF PASS (27 checks)"
 surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,7fda1bf,2026-12-23,records/026-release-bars-handoff-pairs.rst,"--release on the build of c49160a: SIGNOFF PASS (29 checks); make handoff with early/late views: every check passed"
 both,flat,,,,,,,,96aaff8,2026-12-23,records/027-handoff-transition-tables.rst,"make handoff: every check passed (773 s); views vs flat at SS: top pair 4.7/9.2 ps, tile pair 5.0/3.7 ps (setup/hold); flat-views still fails its 5 ps rule"
+both,flat,,,,,,,,9ea3db7,2026-12-24 04:51,records/028-handoff-driven-loads-clock.rst,"hold through the driving cell, loads, clock transitions: 8 defects (top SS hold up to 6.5 ps at scan_out[14], tile pair SS hold up to 5.2 ps); grid_dr_ready within flat"
+both,flat,,,,,,,,e6b6824,2026-12-24 05:44,records/028-handoff-driven-loads-clock.rst,"make handoff: every check passed (1608 s); views vs flat: no defect, top pair within 0.9 ps, tile pair nowhere kinder (4 ps margin)"
