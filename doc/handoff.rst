@@ -399,8 +399,10 @@ Checks
   files a pair (the same setup and hold values and pins, libraries of distinct names, no earliest
   clock-to-output after the latest) that reads into one fresh session with ``read_liberty -min``
   and ``-max``; for the tile, whose plain views stay beside the pair, each corner's pair written
-  from the plain view of the corner (every line equal but the library name and the setup, hold
-  and clock-to-output values, and no setup or hold value below the plain one);
+  from the plain view of the corner (every line equal but the library name, the tables'
+  templates, the tables of the setup, hold and clock-to-output arcs and the pin capacitances; no
+  setup or hold value at 20 ps of both transitions below the plain one; the late view's pin
+  capacitances the plain view's, the early view's no larger);
 * LEF: read into a fresh OpenROAD session after the kit's technology LEF; its size the die's, its
   signal pins the netlist's ports, supply pins ``VDD`` and ``VSS``; read back by
   ``handoff_lef.py``: at the top the keep-out obstructed on each of M1 to M7, no obstruction on M8
@@ -423,7 +425,11 @@ any of them passes; a good planted pair, and the pair against its own plain view
 ``make test-handoff-views`` (``tests/test_handoff_views.py``, part of ``make ci``) runs the pair
 checks and ``handoff_views.py`` on the planted inputs (a figure missing, one too many, one without
 derates that differs from the view, a truncated file, an earliest clock-to-output after the
-latest), each of which must fail.
+latest, a negative margin, a signal input without a capacitance figure), each of which must
+fail; and the block with routed nets (``tests/cases/handoff_views/rc_block``) timed flat and with
+its pair, with the pair written as before from the same figures seen to fail, the figures
+without the loads, clock transitions or driving cells refused, and an early view with an input
+capacitance above the plain view's refused by the check against the plain view.
 
 Views against flat timing
 =========================
