@@ -32,7 +32,8 @@ with ``HANDOFF_WORK/LEVEL`` as its ``WORK_HOME``, so that the flow's build is on
 Make variables, with their defaults: ``HANDOFF_FLOW_BUILD`` (``build/flow``), ``HANDOFF_OUT``
 (``build/handoff``), ``HANDOFF_WORK`` (``build/handoff/work``), ``HANDOFF_CPUS`` (11-14) and
 ``HANDOFF_THREADS`` (4) for the sessions, ``HANDOFF_PYTHON`` (``$PYTHON_EXE``, a Python with
-KLayout's module, for the GDS).
+KLayout's module, for the GDS), ``HANDOFF_VIEW_MARGIN_msm_tile`` (4) and
+``HANDOFF_VIEW_MARGIN_surat_msm`` (0), the margin of each level's early and late views (ps).
 
 The steps, in order: the tile's three Liberty views and its early and late views of each corner;
 each level's SDC of each mode; the top's early and late Liberty views of each corner (its
@@ -45,7 +46,10 @@ A full run on a copy of the final databases of the rebuild at commit 64785c7 (th
 committed in 3175c3f) took 331 s (``make handoff HANDOFF_FLOW_BUILD=...`` on 2026-12-22 into an
 empty ``build/handoff``, 4 threads on processors 11 to 14 while the flow ran on others; the
 checks 4 s of it); every check passed. A second run took 397 s, with more of the flow's stages
-running beside it.
+running beside it. With the figures at six loads and six clock transitions and through the
+driving cells, ``make -j3 handoff`` took 1608 s on cores 8 to 14 (7 threads) on the build of
+2026-12-24 (commit 4de7b0b; each tile view session's figures 191 to 197 s, each top view
+session's 171 to 302 s).
 
 Files of each level
 ===================
