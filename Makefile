@@ -60,7 +60,9 @@ TILE_ABSTRACT_STAGE := $(or $(if $(filter 3_place,$(TILE_ABSTRACT_SOURCE)),place
 # constraints/surat_msm.func.sdc), which the top puts on the tile as on any
 # cell. The plain views are kinder than flat timing (no derates, and the
 # latest clock-to-output stands for the earliest; Surat-MSM flat timing across
-# the hierarchy, section Views against flat timing). TILE_PAIRS=0 writes the
+# the hierarchy, section Views against flat timing). The pair carries the
+# hand-off's margin for the tile (HANDOFF_VIEW_MARGIN_msm_tile, flow/lib/
+# handoff.mk), so that the flow's pair equals the hand-off's. TILE_PAIRS=0 writes the
 # plain views alone (CI, on the placed tile). The stamp records the source
 # stage and the scripts, so a change of either writes the views again.
 TILE_PAIRS ?= 1
@@ -70,7 +72,8 @@ tile_abstract = $(call orfs,msm_tile,run,RUN_SCRIPT=$(FLOW_LIB)/abstract.tcl \
 	$(if $(filter 1,$(TILE_PAIRS)),&& python3 $(FLOW_LIB)/handoff_views.py write \
 	  --lib $(TILE_RESULTS)/msm_tile_$(1).lib --figures $(TILE_RESULTS)/msm_tile_$(1).figures.tsv \
 	  --early $(TILE_RESULTS)/msm_tile_$(1)_early.lib --late $(TILE_RESULTS)/msm_tile_$(1)_late.lib \
-	  --require "load_tables clock_slews driven" --above-derates $(TILE_PAIR_DERATES))
+	  --require "load_tables clock_slews driven pin_caps" --margin $(HANDOFF_VIEW_MARGIN_msm_tile) \
+	  --above-derates $(TILE_PAIR_DERATES))
 
 $(FLOW_BUILD)/msm_tile/stamp/abstract.src: FORCE
 	@mkdir -p $(@D)

@@ -32,7 +32,8 @@ with ``HANDOFF_WORK/LEVEL`` as its ``WORK_HOME``, so that the flow's build is on
 Make variables, with their defaults: ``HANDOFF_FLOW_BUILD`` (``build/flow``), ``HANDOFF_OUT``
 (``build/handoff``), ``HANDOFF_WORK`` (``build/handoff/work``), ``HANDOFF_CPUS`` (11-14) and
 ``HANDOFF_THREADS`` (4) for the sessions, ``HANDOFF_PYTHON`` (``$PYTHON_EXE``, a Python with
-KLayout's module, for the GDS).
+KLayout's module, for the GDS), ``HANDOFF_VIEW_MARGIN_msm_tile`` (4) and
+``HANDOFF_VIEW_MARGIN_surat_msm`` (0), the margin of each level's early and late views (ps).
 
 The steps, in order: the tile's three Liberty views and its early and late views of each corner;
 each level's SDC of each mode; the top's early and late Liberty views of each corner (its
@@ -45,7 +46,10 @@ A full run on a copy of the final databases of the rebuild at commit 64785c7 (th
 committed in 3175c3f) took 331 s (``make handoff HANDOFF_FLOW_BUILD=...`` on 2026-12-22 into an
 empty ``build/handoff``, 4 threads on processors 11 to 14 while the flow ran on others; the
 checks 4 s of it); every check passed. A second run took 397 s, with more of the flow's stages
-running beside it.
+running beside it. With the figures at six loads and six clock transitions and through the
+driving cells, ``make -j3 handoff`` took 1608 s on cores 8 to 14 (7 threads) on the build of
+2026-12-24 (commit 4de7b0b; each tile view session's figures 191 to 197 s, each top view
+session's 171 to 302 s).
 
 Files of each level
 ===================
@@ -255,6 +259,14 @@ What the views carry, in ps, at the corner of the file:
   the port (the table's points are the pin's capacitance plus those loads), and the change with
   the clock's transition measured without port loads;
 * the output transitions (template ``msm_load``), measured at the port at the same loads;
+* the input pins' capacitance: in the late view ``write_timing_model``'s, the net's largest (pins
+  and wire); in the early view the net's smallest, with which the level above's early analysis
+  loads the pin (with the largest, a tile's clock pin in the top took 2.99 fF in the early
+  analysis against flat timing's 2.13 fF, and the tile's early clock came 2.35 ps late at SS);
+* for the tile's pair only, a margin of 4 ps (``HANDOFF_VIEW_MARGIN_msm_tile``,
+  ``handoff_views.py --margin``): every setup and hold requirement and the latest
+  clock-to-output 4 ps larger, the earliest 4 ps smaller, for what its tables do not model at the
+  top's nets (section The tile's early and late views);
 * the clock tree paths of ``clk`` and ``apb_pclk``, as ``write_timing_model`` wrote them
   (without derates).
 
@@ -323,8 +335,18 @@ to the flow's, byte for byte), the tile hands off ``msm_tile_CORNER_early.lib`` 
 above: in the session of the tile's plain view of the corner, after ``write_timing_model``,
 ``flow/lib/handoff_view_figures.tcl`` measures every arc with the tile's SDC derates (5% on cells
 and wires) and without, and the inputs' setup and hold at the tables' transitions, and
-``flow/lib/handoff_views.py`` writes the pair from the plain view. The
-clock-to-output tables are set at the tile SDC's load (5 fF at every output). A level above reads
+``flow/lib/handoff_views.py`` writes the pair from the plain view, with every table the top's
+pair has (above). The tile's pair alone carries a margin of 4 ps on every requirement and
+clock-to-output, the less kind way (``HANDOFF_VIEW_MARGIN_msm_tile``): the top's flow is to read
+this pair, which should therefore be nowhere kinder than flat timing, and two things remain that
+its tables do not model at the top's nets: the clock-to-output and output transition are measured
+with the load lumped at the tile's pin, where the top's wires shield part of it (before the
+margin the earliest clock-to-output was up to 2.8 ps late at SS, estimated from ``make
+flat-views`` at 26dbab0 less the 2.35 ps of the early clock), and the late view's transition at
+``u_tile5/scan_out[1]``, degraded along the top's 22 fF net, reaches its load 28.6 ps faster than in
+flat timing at FF (119.3 against 147.8 ps), which shortens the buffer's delay behind it by 2.9 ps
+of the 3.3 ps by which that pin was kinder (Flat timing across the hierarchy, section Views
+against flat timing). A level above reads
 them as the chip reads the top's: ``read_liberty -min`` the early view, ``-max`` the late view, and
 no cell delay derates on the tile's cells.
 
@@ -381,8 +403,10 @@ Checks
   files a pair (the same setup and hold values and pins, libraries of distinct names, no earliest
   clock-to-output after the latest) that reads into one fresh session with ``read_liberty -min``
   and ``-max``; for the tile, whose plain views stay beside the pair, each corner's pair written
-  from the plain view of the corner (every line equal but the library name and the setup, hold
-  and clock-to-output values, and no setup or hold value below the plain one);
+  from the plain view of the corner (every line equal but the library name, the tables'
+  templates, the tables of the setup, hold and clock-to-output arcs and the pin capacitances; no
+  setup or hold value at 20 ps of both transitions below the plain one; the late view's pin
+  capacitances the plain view's, the early view's no larger);
 * LEF: read into a fresh OpenROAD session after the kit's technology LEF; its size the die's, its
   signal pins the netlist's ports, supply pins ``VDD`` and ``VSS``; read back by
   ``handoff_lef.py``: at the top the keep-out obstructed on each of M1 to M7, no obstruction on M8
@@ -405,7 +429,11 @@ any of them passes; a good planted pair, and the pair against its own plain view
 ``make test-handoff-views`` (``tests/test_handoff_views.py``, part of ``make ci``) runs the pair
 checks and ``handoff_views.py`` on the planted inputs (a figure missing, one too many, one without
 derates that differs from the view, a truncated file, an earliest clock-to-output after the
-latest), each of which must fail.
+latest, a negative margin, a signal input without a capacitance figure), each of which must
+fail; and the block with routed nets (``tests/cases/handoff_views/rc_block``) timed flat and with
+its pair, with the pair written as before from the same figures seen to fail, the figures
+without the loads, clock transitions or driving cells refused, and an early view with an input
+capacitance above the plain view's refused by the check against the plain view.
 
 Views against flat timing
 =========================
@@ -445,6 +473,16 @@ for setup (at ``op_*`` inputs) and 3.7 ps for hold. By the 5 ps rule the top's v
 defect at 37 ports for setup and 45 for hold at SS (9 and 5 at FF), and the tile's pair at 900
 tile pins for setup at SS (764 at FF) and at none for hold.
 
+On the build of 2026-12-24 (``make final`` of commit a3fd6be), with both pairs' hold measured
+through the driving cell, their clock-to-output and output transitions measured at six loads,
+their tables over the clock pin's transition, the early views' input capacitances the smallest
+and the tile pair's 4 ps margin, ``make handoff`` at 4de7b0b (1608 s on cores 8 to 14, every
+check passed) and ``make flat-views`` at c3a3f14 find no defect: the top's pair is within 0.8 ps
+of flat timing at SS and 0.9 ps at FF at every port, the tile's pair nowhere kinder than flat
+timing (its largest -0.7 ps, setup at ``u_tile5/scan_out[1]``, FF); the tile's plain view,
+reported and not judged, is kinder by up to 52.7 ps as before (Flat timing across the hierarchy,
+section Through the driving cell, at several loads and clock transitions).
+
 Limits
 ======
 
@@ -452,16 +490,13 @@ Limits
 * One RC corner (the kit's rules hold one model).
 * The memories have typical views only and no layout in the kit; the chip brings both.
 * The tile's plain views do not carry on-chip variation or the earliest clock-to-output (above);
-  its early and late views, and the top's, which are measured with them, do. Both pairs' setup
-  and hold are tables over the input pin's transition (10 to 320 ps) with the clock pin's at the
-  20 ps of the view session: the setup and hold against the clock pin's transition (17 to 199 ps
-  at the tiles' clock pins in the top) and the clock-to-output against it are not measured. In
-  ``make flat-views`` at commit 96aaff8 (Flat timing across the hierarchy, section Setup and hold
-  over the input transition) the tile's pair is within 5.0 ps of flat timing at SS and 12.6 ps
-  at FF (the clock-to-output at a 22.2 fF load, below); the top's pair within 4.7 ps for setup
-  and 9.2 ps for hold at SS (``grid_dr_ready``, for a cause not yet established; 10.2 ps with
-  scalars at 20 ps), 10.6 and 5.4 ps at FF.
-* The top's clock-to-output tables are exact at the hand-off SDC's load (5 fF); at other loads
-  their slope is the driver's at the lumped load, which takes no account of the output wire's
-  resistance. Output transitions and the clock tree paths are ``write_timing_model``'s, without
-  derates.
+  its early and late views, and the top's, which are measured with them, do.
+* Both pairs' tables are measured with each input's and the clock's transition, and each output's
+  load, set at the block's own pins; a level above loads an input pin, and is loaded by an output
+  pin, as a lumped capacitance. Hold at the inputs is measured through the hand-off SDC's driving
+  cell and is exact for that cell; another driver at the chip is not modelled. The outputs'
+  tables take the load lumped at the pin, so a resistive net of the level above gets earliest
+  arrivals that are a few ps late and transitions that are fast at its far end (above); the tile's
+  pair carries a 4 ps margin for it, the top's pair none.
+* Output transitions are measured without derates (the timer does not derate transitions); the
+  clock tree paths are ``write_timing_model``'s, without derates.
