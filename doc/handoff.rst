@@ -346,18 +346,26 @@ flat-views`` at 26dbab0 less the 2.35 ps of the early clock), and the late view'
 ``u_tile5/scan_out[1]``, degraded along the top's 22 fF net, reaches its load 28.6 ps faster than in
 flat timing at FF (119.3 against 147.8 ps), which shortens the buffer's delay behind it by 2.9 ps
 of the 3.3 ps by which that pin was kinder (Flat timing across the hierarchy, section Views
-against flat timing). A level above reads
-them as the chip reads the top's: ``read_liberty -min`` the early view, ``-max`` the late view, and
-no cell delay derates on the tile's cells.
+against flat timing). A level above reads them with ``read_liberty -min`` (the early view) and
+``-max`` (the late view).
 
-The top's view sessions in ``make handoff`` read them so: for the corner of the session, the
+Unlike the top's pair, the tile's is written for a level above that derates the tile's cell as
+any other (``handoff_views.py write --above-derates 0.95 1.05``, from commit d6cee34; the top's
+SDC puts 5% early and late on every cell): its clock-to-output figures are the derated ones
+divided by those derates, so that the top's derates restore them, while its setup and hold
+requirements keep the tile's derates (cell delay derates do not act on timing checks). The
+tile's flow writes the same pair beside its plain views (``make msm_tile-abstract``), and the
+top's flow and sign-off read it from the clock tree on (Surat-MSM implementation notes, section
+Flow). The top's view sessions in ``make handoff`` read it so: for the corner of the session, the
 Liberty list of the top's configuration (``SLOW_LIB_FILES``, ``TYP_LIB_FILES`` or
-``FAST_LIB_FILES``, taken from ORFS) without the tile's plain view, then the tile's pair of that
-corner with ``read_liberty -corner CORNER -min`` and ``-max`` (``MSM_VIEW_BLOCK_PAIRS`` of
-``flow/lib/abstract.tcl``), and after the SDC ``set_timing_derate -early`` and ``-late
--cell_delay 1.0`` on the tile's two Liberty cells. The session stops when the list names the
-tile's plain view other than once or when a pair is missing. The top's own SDC sessions, its
-physical session and its flow keep reading the tile's plain views.
+``FAST_LIB_FILES``, taken from ORFS) without the tile's pair, which it names, then the pair with
+``read_liberty -corner CORNER -min`` and ``-max`` (``MSM_VIEW_BLOCK_PAIRS`` of
+``flow/lib/abstract.tcl``), with the SDC's derates on the tile's cells. The session stops when the
+list names either view other than once or when a view is missing. Until commit d6cee34 the pair
+carried the tile's derates and the session set the tile's cells to no cell delay derate. The
+figures of this document, and those of ``make flat-views`` at c3a3f14 (run record 028), were
+measured with that convention; ``make handoff`` and ``make flat-views`` have not been run on the
+commits that write the tile's pair for the top's derates.
 
 In ``make handoff`` with the content of commit 314d61a on the release 1.0 build (run before the
 commit, so that its manifest names the parent, ca1bda2; every check passed; 489 s, 482 s of it

@@ -28,10 +28,22 @@ Each level's hooks are in ``flow/LEVEL/``: ``setup.tcl`` (settings), ``floorplan
 ``flow/lib/report.tcl`` writes a short excerpt to ``runs/LEVEL/STAGE.txt`` and, after placement
 and at the end, a picture (``runs/LEVEL/STAGE.png``).
 
-The tile is built first. Its abstract for the top (``make msm_tile-abstract``) is a LEF and one
-Liberty view per corner (slow, typical, fast), each written in an OpenROAD session with that
-corner alone and from an SDC without a driving cell on the clock (``flow/lib/abstract.tcl``). The
-top's floorplan reruns when the tile's LEF changes; its clock tree reruns when the views change.
+The tile is built first. Its abstract for the top (``make msm_tile-abstract``) is a LEF, one
+plain Liberty view per corner (slow, typical, fast; ``write_timing_model``) and an early and a
+late view per corner, each corner written in an OpenROAD session with that corner alone and from
+an SDC without a driving cell on the clock (``flow/lib/abstract.tcl``). The early and late views
+(``msm_tile_CORNER_early.lib``, ``_late.lib``) are written by ``flow/lib/handoff_views.py`` from
+the plain view and the per-pin figures that ``flow/lib/handoff_view_figures.tcl`` measures in the
+same session with the SDC's derates: setup and hold with the derates, the earliest and the latest
+clock-to-output with them divided by the top's cell delay derates (0.95 and 1.05,
+``TILE_PAIR_DERATES`` of the Makefile, checked against the top's SDC by a test), since the top
+derates the tile's cell as any other (Surat-MSM hand-off views, section The tile's early and late
+views). From the clock tree on, the top's sessions read them with ``read_liberty -min`` and
+``-max`` (``flow/surat_msm/platform.tcl``, given as ``PLATFORM_TCL``); placement reads the late
+slow view alone. Until commit 865d585 the top was placed, clocked, repaired and signed off with
+the plain views, which flat timing found up to 52.7 ps (setup) and 39.1 ps (hold) kinder at SS,
+and its ECO gave the tile instances an early derate of 0.88 for that. The top's floorplan reruns
+when the tile's LEF changes; its placement and clock tree rerun when the views change.
 ``TILE_AS_IS=1`` runs the top's stages on the tile's present views without bringing the tile up
 to date first.
 
@@ -47,10 +59,12 @@ final, runs a level's ``flow/LEVEL/eco.tcl`` on the routed database (``flow/lib/
 with the procedures of ``flow/lib/eco.tcl``); a level without that file has no ECO, and the final
 stage reads the route stage's database. One round:
 
-#. make the global router's estimate of every net (this sets the resizer's parasitics source, so
-   that the nets that the repairs create or change are estimated from the incremental global
-   route), then extract the routed wires with OpenRCX and the kit's rules and read the SPEF into
-   both corners (``read_spef -corner``), so that every other net keeps its extracted wires;
+#. read the routed database's extraction (OpenRCX with the kit's rules, made in a session of its
+   own by ``flow/lib/eco_extract.tcl``) into both corners (``read_spef -corner``), over the global
+   router's estimate of every net. The extraction stands apart because ``extract_parasitics``
+   drops the detailed router's patches from its session's database: an ECO session that
+   extracted first and then routed only its changed nets saw every kept net's patches gone, and
+   its router stood at 361,306 violations at 30% of its first pass (record 029);
 #. remove the filler cells and open an incremental global route;
 #. the level's own edits on extracted wires. The top re-balances its tile clock pins here: on
    extracted wires its own registers come out about 30 ps earlier than the tree's estimate and
@@ -60,9 +74,15 @@ stage reads the route stage's database. One round:
    pin's chain (``remove_buffers``) as make up the difference at 20 ps each. An early tile is
    left as it is: ``insert_buffer`` stopped in the legaliser on this database (signal 8 in
    ``dpl::Opendp::pointOffMacro``), and a buffer made by odb stops the estimator (EST-0104);
-#. ``repair_design`` with a slew and a capacitance margin; ``repair_timing -setup`` with 5 ps of
-   margin (the top read -1.6 ps at the slow corner on extracted wires before its ECO in the build
-   of d20a579); ``repair_timing -hold`` with the level's hold margin, setup kept; then the clock leaves: a leaf driver whose register sinks see
+#. the resizer's estimate for the nets that the repairs create or change becomes the placement's,
+   and the extraction is read again over it: with the global router's estimate every repair
+   reroutes its nets by the incremental global router, which stopped the top's ECO in
+   ``repair_design`` with GRT-0183 (heap underflow during 3D maze routing, a fault of this
+   OpenROAD's global router) on the build of commit 4b989eb, while under the placement's
+   estimate the level's own edits (``remove_buffers``) stopped with GRT-0703; then
+   ``repair_design`` with a slew and a capacitance margin; ``repair_timing -setup`` with the
+   level's setup margin (the top's: 25 ps; 5 ps before commit 865d585); ``repair_timing -hold``
+   with the level's hold margin, setup kept; then the clock leaves: a leaf driver whose register sinks see
    more than the level's clock slew bound at the slow corner gets the next drive of its buffer
    family; where the worst sink stands more than 30 um from the driver, it moves onto the nearest
    other leaf of the same tree whose driver stands within 30 um of it, and only where there is
@@ -73,18 +93,18 @@ stage reads the route stage's database. One round:
    on its parent net over about 135 um of wire: 268 ps of input slew at the typical corner, and
    its register became the top's latest in the build of 64785c7);
 #. legalise with every unchanged cell locked, so that only new and resized cells move; close the
-   incremental global route, which reroutes the nets of new, resized and moved cells; destroy the
-   detailed wires of every signal net and route them all again from the guides, with the
-   placement fixed; put the fillers back and connect the supplies. Clock nets are routed again
-   too: a round that kept the wires of the 734 clock nets that no edit touched (the top's own
-   spread had risen from 60.3 to 73.5 ps over its first ECO) ended the router's first pass with
-   41,592 violations against 7,203 and stopped with DRT-0206 on 15 of those nets, whose kept
-   wires the router had broken (build of commit d20a579). (Routing only the changed
-   nets on a database that keeps its other wires did not converge: a test round on a copy of the
-   routed tile had 440,000 violations at 60% of the router's first pass, against about 2,400 when
-   every net is routed from the guides. The same test round, with 15 ps of hold margin and without step 1's estimate, added 598
-   hold buffers and routed clean in 17 minutes; fast-corner hold went from +3.2 to +13.0 ps on
-   extracted wires, setup at the slow corner from 107.6 to 108.9 ps.)
+   incremental global route, which reroutes the nets of new, resized and moved cells and takes
+   their detailed wires away; route the detailed wires of those nets alone, every other net
+   keeping its wires (the detailed router's first three passes then route only the nets without
+   wires; its later passes mend violations where they stand, kept nets included); put the
+   fillers back and connect the supplies. The excerpt counts the nets routed again and the hold
+   lost between the repair's view and the extracted result. Until commit ca6f4f8 the round
+   destroyed the detailed wires of every signal net and routed all of them again from the
+   guides (22,455 nets on the top), since a test round that kept the others' wires had not
+   converged (record 010; that round also extracted in the session that routed, the likely cause
+   there too, not established on the tile); a round
+   that kept the wires of the clock nets alone stopped with DRT-0206 on 15 of them (build of
+   commit d20a579);
 #. write the database, then extract again and report the worst setup and hold slack of each
    corner (``extract_parasitics`` drops the router's patches from the session's database, so the
    database is written first).
@@ -93,20 +113,17 @@ The stage reads ``5_3_fillcell.odb`` (the route stage's last database, which it 
 and writes ``5_route.odb``, so a rerun starts from the routed database again. Its excerpt, with
 the slacks before and after, is ``runs/LEVEL/eco.txt``.
 
-Only the top has an ECO (``flow/surat_msm/eco.tcl``): 20 ps of hold margin, 15% of slew and 10% of
-capacitance margin, and a clock leaf bound of 55 ps at the slow corner. The tile passes sign-off
-without one.
+Only the top has an ECO (``flow/surat_msm/eco.tcl``): 20 ps of hold margin, 25 ps of setup
+margin, 25% of slew and 10% of capacitance margin, and a clock leaf bound of 55 ps at the slow
+corner. The tile passes sign-off without one.
 
-The top's ECO session gives the eight tile instances an early cell-delay derate of 0.88 in place
-of the SDC's 0.95. The tile's views give the tiles' outputs an earliest clock-to-output 6.4% above
-flat timing's, alike at SS and FF and in every output group (at FF 175.5 against 164.1 ps at
-``acc_*``, 175.1 against 163.9 at ``psum_*``, 180.0 against 168.4 at ``rd_*``; Surat-MSM flat
-timing across the hierarchy, section Views against flat timing): the view leaves out the derates
-inside the tile and its earliest register. With the views' figures the ECO of commit 6cfccff met
-+6.8 ps of hold at FF, and flat timing read -4.6 ps at eight read addresses of ``u_bank3``'s
-register files, driven from ``u_tile3``. 0.95 x 0.935 = 0.888; 0.88 leaves about 1% of the arc
-(2 ps at FF) besides. The derate is the ECO session's only; the SDC and the hand-off views keep
-their own.
+Until commit 865d585 the top's ECO session gave the eight tile instances an early cell-delay
+derate of 0.88 in place of the SDC's 0.95: the tile's plain views gave the tiles' outputs an
+earliest clock-to-output 6.4% above flat timing's (their single clock-to-output is the latest),
+and with them the ECO of commit 6cfccff met +6.8 ps of hold at FF where flat timing read
+-4.6 ps at eight read addresses of ``u_bank3``'s register files, driven from ``u_tile3``. The
+tile's early view gives the earliest clock-to-output itself, and the session checks that it
+reads the tile as early and late views.
 
 Tile (``msm_tile``)
 ===================
@@ -204,15 +221,53 @@ Top (``surat_msm``)
     150 um of wire, with 104 and 198 ps of slew at the pins at the slow corner; a tile's first
     clock stages (its stall gate against the free register's chain) slowed unequally, and flat
     timing across both levels broke hold inside ``u_tile3`` by 8.8 ps (build of commit 64785c7).
+  - Far branches: a tree net whose driver stands more than 50 um from a sink that is itself a
+    clock buffer drives that sink through a BUFx12f at the midpoint of the two. In the build of
+    commit a3fd6be one net of the free tree drove 19 buffers over 174 x 78 um; the leaf of the
+    ingress registers, 127 um from its driver, came 118 ps after it at the fast corner, a
+    wire-dominated delay that does not scale with the corner as the cell-dominated branches do.
+    With the 56 to 62 far branches buffered, hold at the ingress rose by 26 ps at the slow corner
+    and 33 ps at the fast one (a session on that build's tree).
+  - The free tree's root delay chain (the tree builder's ``delaybuf_*`` cells, which balance it
+    against the macro tree) loses its buffers nearest the tree while the free registers' 90th
+    percentile stands more than half a buffer above the gated registers' (before the leaves'
+    raise). In the build of commit ca6f4f8 it stood below (498.7 against 504.5 ps) and no
+    buffer was removed.
   - Leaf by leaf: leaves of the free and the gated tree whose registers' mean arrival is more
-    than 10 ps below the gated registers' mean get BUFx2 cells ahead of their buffer (20 ps left
-    the top's own spread at 68 ps after the tree). The tree builder's free tree had its leaves
-    from 425 to 528 ps against 475 to 517 ps for the gated tree.
-  - Each bank's two register files, and the queue RAM, get a BUFx12 of their own beside them,
-    driven from the level above the nearest leaf of the free tree, and moved up the tree while
-    that brings them nearer to 30 ps before the mean arrival of the registers that launch into
-    their inputs, but only to a net whose driver stands within 30 um (a long wire from near the
-    root slowed the whole free tree by 30 to 60 ps).
+    than 10 ps below the common target (the 95th percentile of the top's registers, at least the
+    gated registers' mean) get BUFx2 cells ahead of their buffer (20 ps left the top's own
+    spread at 68 ps after the tree). The tree builder's free tree had its leaves from 425 to
+    528 ps against 475 to 517 ps for the gated tree.
+  - Clock groups: a group of clock pins is clocked at a target of its own by a BUFx12 beside
+    the group, fed from the lowest net of the tree above the group's nearest leaf whose arrival
+    reaches the target through a feed buffer (BUFx12f) beside that net's driver and its wire
+    to the group, then raised to the target by a BUFx2 chain ahead of the group's buffer
+    (``surat_msm::hang_at_target``). A group below the stall gate is fed from below the gate.
+  - Port capture registers: the registers that take the ``part_*``, ``grid_*`` and ``res_*``
+    inputs (265 in the build of ca6f4f8, found from each input port's fanout) are taken off
+    their leaves and clocked 30 ps before the common target, each leaf's as a group of its own
+    (27 groups). Their hold checks count from the port budget's reference, the registers' mean
+    arrival, early at the fast corner, to their own clock, late: the 5% derates on about 330 ps
+    of insertion alone put 33 ps between the two at the fast corner, the ports' minimum delay is
+    0, and the ingress's registers, with 20 ps of input path, missed hold by up to 63.8 ps before
+    the repair (build with the far branches buffered and no port groups). Sign-off holds the
+    registers at ports within 5% of the period (47.15 ps) of the mean arrival; 30 ps leaves room
+    for the groups' spread.
+  - SRAM clock pins: each bank's two register files form two groups, their write clock pins
+    (``wclk``: write enable, address, data and mask) and their read clock pins (``rclk``: read
+    enable and address); the queue RAM is a group of its own. Each group's target is the mean
+    arrival at the registers that launch into its port's inputs less the port's lead: 70 ps for
+    the write port, 30 ps for the read port and the queue RAM. The register files' view asks for
+    50 ps of hold at every input and corner (a typical-only view, 10% derate), against about
+    30 ps of clock-to-output of the launching registers at the fast corner; the write inputs come
+    from the bank's own registers, with 160 to 330 ps of setup slack at the tree in the build of
+    commit a3fd6be (``make surat_msm-sram-ports SRAM_PORTS_SOURCE=4_0_tree``), the read inputs
+    from the tile's read address (hold) and the reset synchronizer's fanout (setup, 8.6 ps at
+    ``u_bank6``), so the read port keeps the smaller lead. Until commit a3fd6be the two ports of a
+    bank were one group with a 30 ps lead, hung one level above the nearest leaf and moved up the
+    tree only to drivers within 30 um: five of the nine groups came 8 to 63 ps after their target
+    (``u_bank7`` 544.0 against 480.8 ps), and their banks had the most hold misses before the
+    repair (``u_bank3``: 104 endpoints, worst -59.8 ps).
   - Last, the tile pins: each pin buffer's output is delayed by a BUFx2 chain to a common
     target, the later of the latest pin and the arrival that centres the tiles' registers (pin
     arrival plus the registers' mean arrival from the pin, which the tile's abstract writes
@@ -289,6 +344,33 @@ stage's repair, whose census of hold misses before the repair
 (``cts_hold_before_repair.txt``) lists the register files (their views ask for about 50 ps of
 hold at their inputs), the ingress and the egress units first. The hold buffers draw 1.8% of the
 top's own power (next section).
+
+Hold buffers by cause (release 1.2 work)
+----------------------------------------
+
+Census of the hold misses before the tree stage's repair (fast corner,
+``cts_hold_before_repair.txt`` and the log lines of ``surat_msm::sram_hold_census``; run record
+030), and the hold buffers that the flow inserted:
+
+====================================  ====================  ====================
+figure                                build of a3fd6be      build B (21bc834)
+====================================  ====================  ====================
+register-file inputs                  453 (-9,115 ps)       1 (-2.6 ps)
+ingress (port part_*)                 133 (-7,132 ps)       97 (-2,039 ps)
+egress, register block, broadcast     137 (-1,037 ps)       136 (-1,525 ps)
+grid port                             54 (-395 ps)          35 (-335 ps)
+hold buffers, tree stage's repair     3,420                 1,579
+hold buffers, final                   6,518                 see record 031
+====================================  ====================  ====================
+
+(Sums of negative slack in brackets.) The register files' misses went with their clock groups at
+their targets; the ingress's with the far branches and the port capture groups (section Top,
+clock). What remains before the repair are the scan paths between the free and the gated tree
+(egress, register block: the free tree's registers came out 9.4 ps later than the gated ones on
+average once the SRAM groups' feed buffers hung on the free tree, 4.8 ps after the leaves'
+raise) and the input ports' frame. The ECO then adds about as many cells as
+before (2,637 in build B's first ECO against 2,671): on extracted wires, before it, hold read
+-25.9 ps at FF, and its 20 ps margin covers what the repair's view loses against the extraction.
 
 Power by class
 ==============

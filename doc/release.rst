@@ -1,6 +1,6 @@
-=========================
-Surat-MSM: release 1.1
-=========================
+=============================
+Surat-MSM: releases
+=============================
 
 Release 1.1 is the set of files that ``surat_msm`` hands to chip integration, built from a clean
 checkout with an empty build folder on a committed tree. What the set holds, and how to use it, is
@@ -9,6 +9,31 @@ described at the end.
 
 .. contents::
    :local:
+
+Release 1.2 (in progress)
+=========================
+
+Release 1.2 is not made yet. From commit 865d585 on the flow differs from release 1.1's: the top
+is built and signed off with the tile's early and late views, its clock tree follows a new plan
+for the register files and the port registers, and its ECO routes only the nets it changes
+(Surat-MSM implementation notes; run records 029 to 031). Release 1.2 is to be the result of
+``make release`` and ``make flat-views`` from a clean checkout of one committed tree, with every
+item passing.
+
+Building release 1.1 again
+--------------------------
+
+Release 1.1 stays buildable from its commit:
+
+.. code-block:: text
+
+   git clone REPOSITORY surat-msm-1.1 && cd surat-msm-1.1
+   git checkout 96aaff8
+   mkdir -p /var/cache/surat-msm-1.1 && ln -sfn /var/cache/surat-msm-1.1 build   # an empty build folder
+   make release FLOW_CPUS=0-7                                                     # about three hours on 8 cores
+   make flat-views
+
+At 8 threads the flow repeats its figures exactly (run records 023 and 025).
 
 Release 1.1
 ===========
