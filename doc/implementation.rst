@@ -360,7 +360,7 @@ ingress (port part_*)                 133 (-7,132 ps)       97 (-2,039 ps)
 egress, register block, broadcast     137 (-1,037 ps)       136 (-1,525 ps)
 grid port                             54 (-395 ps)          35 (-335 ps)
 hold buffers, tree stage's repair     3,420                 1,579
-hold buffers, final                   6,518                 see record 031
+hold buffers, final                   6,518                 4,683 (record 031)
 ====================================  ====================  ====================
 
 (Sums of negative slack in brackets.) The register files' misses went with their clock groups at

@@ -92,3 +92,11 @@ surat_msm,signoff,11.0,,8.1,,0,115934.3,25858,7fda1bf,2026-12-23,records/026-rel
 both,flat,,,,,,,,96aaff8,2026-12-23,records/027-handoff-transition-tables.rst,"make handoff: every check passed (773 s); views vs flat at SS: top pair 4.7/9.2 ps, tile pair 5.0/3.7 ps (setup/hold); flat-views still fails its 5 ps rule"
 both,flat,,,,,,,,9ea3db7,2026-12-24 04:51,records/028-handoff-driven-loads-clock.rst,"hold through the driving cell, loads, clock transitions: 8 defects (top SS hold up to 6.5 ps at scan_out[14], tile pair SS hold up to 5.2 ps); grid_dr_ready within flat"
 both,flat,,,,,,,,e6b6824,2026-12-24 05:44,records/028-handoff-driven-loads-clock.rst,"make handoff: every check passed (1608 s); views vs flat: no defect, top pair within 0.9 ps, tile pair nowhere kinder (4 ps margin)"
+surat_msm,cts,25.5,0.0,9.3,,,115934.3,20861,4c0a87b,2026-12-24 04:10,records/030-top-clock-plan-tile-pairs.rst,"build B, tile pairs and the new clock plan: hold misses before repair 360 (register files 1, ingress 97) against about 1,050; 1,579 hold buffers against 3,420"
+surat_msm,eco,,,,,,,,4c0a87b,2026-12-24 04:24,records/029-eco-changed-nets-route.rst,"build A, changed nets only, extraction in the routing session: stopped at 361,306 violations at 30% of the first pass"
+surat_msm,eco,25.4,,-12.7,,0,,,4c0a87b,2026-12-24 05:31,records/029-eco-changed-nets-route.rst,"build B, extraction apart: 5,190 nets routed, 0 violations; fast hold -12.7 ps (2 misses), 32.7 ps lost to the repairs' estimate"
+surat_msm,eco,26.1,,-8.2,,0,,,4c0a87b,2026-12-24 06:04,records/031-build-b-eco-signoff.rst,"second hold repair after the legaliser: 5,252 nets routed; fast hold -8.2 ps (2 input-port misses)"
+surat_msm,final,26.1,0.0,-6.3,,,115934.3,24069,4c0a87b,2026-12-24 06:10,records/031-build-b-eco-signoff.rst,"build B: 24,069 cells, 4,683 hold buffers"
+msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,4c0a87b,2026-12-24 05:04,records/031-build-b-eco-signoff.rst,"build B's tile (that of a3fd6be): SIGNOFF PASS (27 checks)"
+both,flat,21.5,,-4.0,,,,,4c0a87b,2026-12-24 06:23,records/031-build-b-eco-signoff.rst,"FAIL: hold -2.24 SS / -3.97 FF at u_gridport.gl_wdata[20]; setup +21.46 SS, skew 77.98 ps, insertion 529.69 ps"
+surat_msm,signoff,16.3,,-1.4,,0,115934.3,24069,4c0a87b,2026-12-24 06:42,records/031-build-b-eco-signoff.rst,"SIGNOFF FAIL: slack (hold -1.44 ps, one grid-port input), clocks (slew 116 ps at TT, 9 pins), record; early views alike; 231.06 mW"

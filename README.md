@@ -29,6 +29,12 @@ the hand-off views' scripts, tests, the reports' commit label, documents and exc
 them an input of a flow stage. "Sign-off" is the project's `signoff` command; only SIGNOFF PASS
 is signed off.
 
+**The commits after 96aaff8 change the flow (release 1.2 work, not yet released).** From commit
+865d585 on, the top is built and signed off with the tile's early and late views, with a new
+clock plan for the register files and the port registers, and an ECO that routes only the nets
+it changes; the table below is release 1.1's, the figures of this work are under State (build B,
+run records 028 to 031). A build of the present commit has not been made from a clean checkout.
+
 | target (requirements) | limit | measured | where from | state |
 |---|---|---|---|---|
 | core clock 943 ps, setup at SS, tile | slack >= 0 | +105.2 ps | tile sign-off, `runs/msm_tile/signoff.txt` | met |
@@ -63,7 +69,49 @@ is signed off.
 **RTL**: frozen at commit 7568dc7, with one change after the freeze (design review table, row
 F-1): the grid port's origin registers take the core reset, found by the four-state simulation.
 
-Closed in this round (each in `doc/implementation.rst` unless named; run records 021 to 027):
+**Release 1.2 work** (this round; run records 028 to 031). The top's closure is reworked at its
+causes; every figure here is from build B, an incremental build in a clone of the flow of commit
+21bc834 with the ECO of 7904a6c (the tile of a3fd6be, rebuilt with the same figures), not from a
+clean checkout:
+
+| figure | release 1.1 (record 025) | build B | target of this work |
+|---|---|---|---|
+| views the top is built and signed off with | tile's plain views, ECO tile derate 0.88 | tile's early and late views (`read_liberty -min/-max`), no tile derate | never kinder than flat timing |
+| hold misses before the tree stage's repair | about 1,050 endpoints (register files 453, ingress 133) | 360 (register files 1, ingress 97) | - |
+| hold buffers of the tree stage's repair | 3,420 | 1,579 | - |
+| top hold buffers, final | 6,518 | 4,683 | <= 3,000 |
+| top cells, final | 25,858 | 24,069 | <= 21,500 |
+| ECO: nets routed | 22,455 (every signal net), 39.4 min | 5,252 (changed nets only; 20,730 keep their wires), 27.6 min | changed nets only |
+| top setup at SS | +11.0 ps sign-off, +11.68 ps flat | +16.27 ps sign-off (either view set), +21.46 ps flat | >= +20 ps |
+| top hold | +8.1 ps at FF sign-off | -1.44 ps at FF sign-off, -2.24 / -3.97 ps flat at SS / FF (one grid-port input path) | >= +10 ps at SS and FF |
+| clock skew, insertion (flat, SS) | 66.09 ps, 513.54 ps | 77.98 ps, 529.69 ps | 100 ps, 595 ps |
+| sign-off verdict (top) | SIGNOFF PASS | SIGNOFF FAIL: slack (that path), clocks (slew 116 ps at TT at 9 pins) | SIGNOFF PASS |
+
+* **Tile views**: `make msm_tile-abstract` now writes an early and a late view per corner beside
+  the plain views (clock-to-output divided by the top's 5% derates, which the top then applies
+  as to any cell); the top reads them with `read_liberty -min`/`-max` from the clock tree on
+  (`flow/surat_msm/platform.tcl`), and `make signoff-top` signs off with the late views and runs
+  the timing group again with the early views (sign-off's `[[macro]]` takes one Liberty file a
+  corner).
+* **Clock plan** (`flow/surat_msm/clock.tcl`; Surat-MSM implementation notes, section Top): the
+  register files' write and read clock pins are separate groups clocked at their own targets
+  (write 70 ps, read 30 ps before the registers that launch into them), fed from the tree level
+  that reaches the target (until now five of nine groups came 8 to 63 ps late); far branches of
+  the tree builder's tree are buffered; the registers taking input ports are clocked 30 ps early.
+* **ECO routes only the nets it changes**: the routed database is extracted in a session of its
+  own (the extraction in the routing session had taken every kept net's patches; record 029, and
+  likely record 010's non-convergence too); the repairs use the placement's estimate (the
+  global router's stopped with GRT-0183, a fault of this OpenROAD), and hold is repaired again
+  after the legaliser. Build B's ECO routed 5,252 nets, 20,730 kept their wires, 0 violations.
+* **Hand-off views pass their own rule** (run record 028): measured through the driving cell, over
+  six loads and the clock pin's transition, with a 4 ps margin on the tile's pair; `make
+  flat-views` at c3a3f14 on the build of a3fd6be found no defect (the top's pair within 0.9 ps of
+  flat timing, the tile's pair nowhere kinder). It now judges the pairs and reports the tile's
+  plain view (up to 52.7 ps kinder) without failing on it. `make handoff` and `make flat-views`
+  have not been run on the commits that write the tile's pair for the top's derates.
+
+Closed in the release 1.1 round (each in `doc/implementation.rst` unless named; run records 021 to
+027):
 
 * **Top static drop 1.80% -> 0.89%.** The drop was via-limited: M5 at 2.7 um in the top's grid
   and M5/M6 at half pitch over the macros double the cuts down to the M1/M2 rails.
@@ -87,22 +135,34 @@ Closed in this round (each in `doc/implementation.rst` unless named; run records
 
 Open:
 
-* **The top's closure margins are small**: setup +11.0 ps at SS and hold +8.1 ps at FF at
-  sign-off, after an ECO of 2,671 cells that reroutes every signal net. The record of the
-  7-thread clean run (020) showed that the top's tree and ECO are sensitive to placement.
-* **The hand-off views are still kinder than flat timing at a few pins** (`runs/flat/views.txt`;
-  Flat timing across the hierarchy, sections Views against flat timing and Setup and hold over
-  the input transition). The hand-off gives both levels an early and a late Liberty view per
-  corner (read with `read_liberty -min` and `-max`) with the SDC's derates, the earliest and
-  latest clock-to-output and setup tables over the input transition; `make flat-views` at commit
-  96aaff8 on the build of record 025 finds the top's pair within 4.7 ps for setup and 9.2 ps for
-  hold at SS (hold at `grid_dr_ready`, cause not established; 10.6 and 5.4 ps at FF) and the
-  tile's pair within 5.0 and 3.7 ps at SS (12.6 ps at FF, the tile's `scan_out` clock-to-output
-  under a 22.2 fF load), and so still fails by its 5 ps rule. `write_timing_model`'s single top
-  view was 87.2 ps kinder for setup and 260.8 ps for hold at SS. The tile's plain views, with
-  which the top was built and signed off, keep `write_timing_model`'s figures (up to 52.7 ps and
-  39.1 ps kinder at SS); the top's ECO allows for them by its tile derate. Not measured: setup,
-  hold and clock-to-output against the clock pin's transition.
+* **Release 1.2 is not made.** The flow of this round has been built once, incrementally (build
+  B); a clean-checkout `make release` and `make flat-views` of one committed tree are to come.
+  The commits after 21bc834 also change the tile's early and late views (the hand-off work's
+  figures and 4 ps margin, merged in ebd0a2b), so a build of the present commit rebuilds the top
+  from its placement.
+* **Hold buffers and cells above this work's targets** (at most 3,000 hold buffers and 21,500
+  cells at the top): build B has 4,683 hold buffers (6,518 before) and 24,069 cells (25,858), and fails hold at
+  two input-port paths (-8.2 ps at FF after its ECO, record 031). The ECO still adds about
+  2,600 cells: before it, hold reads -25.9 ps at FF on extracted wires, and its 20 ps margin
+  applies to every endpoint. Not yet tried: a smaller ECO margin now that the views are not
+  kinder (the 20 ps covered 8 ps of view error), clocking the free tree so that the scan paths
+  between the free and the gated tree need no buffers.
+* **The tile's early and late views in the hand-off** are now written for the top's derates;
+  `make handoff` and `make flat-views` have not been run since (their last run, at c3a3f14 on the
+  build of a3fd6be with the previous convention, passed: run record 028).
+* **Build B is not signed off**: hold -1.44 ps at FF at one grid-port input path
+  (`grid_ld_data[20]` to `u_gridport.gl_wdata[20]`), where the ECO's repairs on the placement's
+  estimate lost 28 to 35 ps against the extraction (record 031; cause not established); clock
+  slew 116 ps at TT at 9 register clock pins, where a leaf of the gated tree drives two registers
+  of `u_bank5` 80 um from its buffer and the ECO's leaf mending did not act; sign-off's setup
+  +16.27 ps (flat +21.46 ps) against +20 ps; the top's own power 115.26 mW against 114.38 mW
+  (clock network +1.21 mW, hold buffers -0.59 mW; `runs/build-b/power.txt`), which must not rise.
+* Sign-off's `[[macro]]` takes one Liberty file a corner: the top is signed off with the tile's
+  late views, and its timing group again with the early ones (`make signoff-top`); each check's
+  figure is read from the run whose view is not kinder for it (setup: late; hold: early). In
+  build B both runs read the same setup and hold figures.
+* The tile's pair carries a 4 ps margin (run record 028) for what its tables do not model at the
+  top's nets; the top's flow pays it on every path through a tile pin once it reads that pair.
 
 Weaknesses found and not removed: the bench cannot make the stall rise at every stencil point at
 the top's ports (the unit benches of the tile and of a bank controller cover it). SRAM contents kept
@@ -147,6 +207,10 @@ folder):
 Physical design, stage by stage (each stage reruns only when the content of its inputs changes):
 
     make results                    the body of make signoff without the four-state simulation
+    make signoff-top                the top's sign-off with the tile's late views, then its
+                                    timing group with the early views (build/signoff/surat_msm-early)
+    make surat_msm-sram-ports       the register files' port slacks on a stage's database
+                                    (SRAM_PORTS_SOURCE=3_place, 4_0_tree, 4_cts, ...)
     make msm_tile-final             one level up to a stage (-synth ... -eco, -final)
     make early                      signoff --early on both levels
     make help                       every target
