@@ -544,9 +544,13 @@ gating checks, the clock gates' mended Liberty).
     and sign-off time the top;
 ``tile_pair``
     the same with the tile's early view read with ``read_liberty -min``, its late view with
-    ``-max``, and the tile's cell kept from the SDC's cell delay derates, as the top's view
-    sessions of the hand-off read them. The session records what it read, and ``compare`` fails
-    when it did not read the pair so.
+    ``-max``, and the tile's cell with the SDC's cell delay derates (0.95 and 1.05,
+    ``FV_VIEW_SDC_DERATES``), as the top's flow, sign-off and view sessions of the hand-off read
+    them: the tile's pair is written for a level above that derates it as any cell (Surat-MSM
+    hand-off views, section The tile's early and late views). Until commit f5401a5 the pair
+    carried the tile's derates and the session kept the tile's cell from the SDC's; the runs
+    recorded in this document were made so. The session records what it read, and ``compare``
+    fails when it did not read the pair so.
 
 ``surat_msm`` view: the worst setup and hold slack of each port (paths from an input, to an
 output) in ``top_view`` against ``flat``; the difference view minus flat is how much kinder the
