@@ -350,7 +350,7 @@ against flat timing). A level above reads them with ``read_liberty -min`` (the e
 ``-max`` (the late view).
 
 Unlike the top's pair, the tile's is written for a level above that derates the tile's cell as
-any other (``handoff_views.py write --above-derates 0.95 1.05``, from commit d6cee34; the top's
+any other (``handoff_views.py write --above-derates 0.95 1.05``, the hand-off from commit f5401a5; the top's
 SDC puts 5% early and late on every cell): its clock-to-output figures are the derated ones
 divided by those derates, so that the top's derates restore them, while its setup and hold
 requirements keep the tile's derates (cell delay derates do not act on timing checks). The
@@ -361,7 +361,7 @@ Liberty list of the top's configuration (``SLOW_LIB_FILES``, ``TYP_LIB_FILES`` o
 ``FAST_LIB_FILES``, taken from ORFS) without the tile's pair, which it names, then the pair with
 ``read_liberty -corner CORNER -min`` and ``-max`` (``MSM_VIEW_BLOCK_PAIRS`` of
 ``flow/lib/abstract.tcl``), with the SDC's derates on the tile's cells. The session stops when the
-list names either view other than once or when a view is missing. Until commit d6cee34 the pair
+list names either view other than once or when a view is missing. Until commit f5401a5 the pair
 carried the tile's derates and the session set the tile's cells to no cell delay derate. The
 figures of this document, and those of ``make flat-views`` at c3a3f14 (run record 028), were
 measured with that convention; ``make handoff`` and ``make flat-views`` have not been run on the
