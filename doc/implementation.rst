@@ -398,6 +398,13 @@ Own analyses
 Results and open items
 ======================
 
+The flow of this document from commit 865d585 on (tile pairs, clock plan, ECO of changed nets)
+has been built once, as build B (run records 029 to 031; excerpts in ``runs/build-b/``): the
+top's sign-off FAIL on one grid-port input's hold (-1.44 ps at FF) and on clock slew at TT at
+nine register pins, with flat setup +21.46 ps at SS, clock skew 77.98 ps, 4,683 hold buffers and
+24,069 cells at the top. What follows is the record of the earlier flow, whose clean build is
+release 1.1.
+
 From the flow of commit b383095 (the tile's flow as in d20a579), run stage by stage on this
 machine on 2026-12-22/23; the report excerpts are in ``runs/``, the runs in ``runs/runs.csv``
 and ``runs/records/``.
