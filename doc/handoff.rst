@@ -364,8 +364,9 @@ Liberty list of the top's configuration (``SLOW_LIB_FILES``, ``TYP_LIB_FILES`` o
 list names either view other than once or when a view is missing. Until commit f5401a5 the pair
 carried the tile's derates and the session set the tile's cells to no cell delay derate. The
 figures of this document, and those of ``make flat-views`` at c3a3f14 (run record 028), were
-measured with that convention; ``make handoff`` and ``make flat-views`` have not been run on the
-commits that write the tile's pair for the top's derates.
+measured with that convention. With the present one, ``make handoff`` at 881f199 on the build of
+run record 031 passed every check in 1291 s on 7 cores, and ``make flat-views`` found no defect:
+the top's pair within 0.9 ps of flat timing, the tile's pair kinder at no pin (run record 032).
 
 In ``make handoff`` with the content of commit 314d61a on the release 1.0 build (run before the
 commit, so that its manifest names the parent, ca1bda2; every check passed; 489 s, 482 s of it

@@ -33,7 +33,7 @@ is signed off.
 865d585 on, the top is built and signed off with the tile's early and late views, with a new
 clock plan for the register files and the port registers, and an ECO that routes only the nets
 it changes; the table below is release 1.1's, the figures of this work are under State (build B,
-run records 028 to 031). A build of the present commit has not been made from a clean checkout.
+run records 028 to 032). A build of the present commit has not been made from a clean checkout.
 
 | target (requirements) | limit | measured | where from | state |
 |---|---|---|---|---|
@@ -69,7 +69,7 @@ run records 028 to 031). A build of the present commit has not been made from a 
 **RTL**: frozen at commit 7568dc7, with one change after the freeze (design review table, row
 F-1): the grid port's origin registers take the core reset, found by the four-state simulation.
 
-**Release 1.2 work** (this round; run records 028 to 031). The top's closure is reworked at its
+**Release 1.2 work** (this round; run records 028 to 032). The top's closure is reworked at its
 causes; every figure here is from build B, an incremental build in a clone of the flow of commit
 21bc834 with the ECO of 7904a6c (the tile of a3fd6be, rebuilt with the same figures), not from a
 clean checkout:
@@ -107,8 +107,10 @@ clean checkout:
   six loads and the clock pin's transition, with a 4 ps margin on the tile's pair; `make
   flat-views` at c3a3f14 on the build of a3fd6be found no defect (the top's pair within 0.9 ps of
   flat timing, the tile's pair nowhere kinder). It now judges the pairs and reports the tile's
-  plain view (up to 52.7 ps kinder) without failing on it. `make handoff` and `make flat-views`
-  have not been run on the commits that write the tile's pair for the top's derates.
+  plain view (up to 52.7 ps kinder) without failing on it. With the tile's pair written for the
+  top's derates, `make handoff` at 881f199 on build B passed every check (1291 s) and `make
+  flat-views` found no defect: the top's pair within 0.9 ps, the tile's pair nowhere kinder (run
+  record 032, `runs/build-b/flat_views.txt`).
 
 Closed in the release 1.1 round (each in `doc/implementation.rst` unless named; run records 021 to
 027):
@@ -147,9 +149,6 @@ Open:
   applies to every endpoint. Not yet tried: a smaller ECO margin now that the views are not
   kinder (the 20 ps covered 8 ps of view error), clocking the free tree so that the scan paths
   between the free and the gated tree need no buffers.
-* **The tile's early and late views in the hand-off** are now written for the top's derates;
-  `make handoff` and `make flat-views` have not been run since (their last run, at c3a3f14 on the
-  build of a3fd6be with the previous convention, passed: run record 028).
 * **Build B is not signed off**: hold -1.44 ps at FF at one grid-port input path
   (`grid_ld_data[20]` to `u_gridport.gl_wdata[20]`), where the ECO's repairs on the placement's
   estimate lost 28 to 35 ps against the extraction (record 031; cause not established); clock
