@@ -95,9 +95,18 @@ other endpoint keeps at least +12.3 ps. Sign-off's extraction and flat timing re
 port's path below zero (-1.44 ps and -3.97 ps at FF); the ingress's scan input reads at least 0
 there. The round of record 025 (the global router's estimate of
 the changed nets, every net routed again) lost 10 to 13 ps. The cause at those two paths is not
-established: both start at an input port whose net the hold repair split, which the placement's
-estimate times from the port's position; the extraction of the routed port nets was not yet read
-against the estimate.
+established in full. Both start at an input port whose net the hold repair split. A session on the
+final database, timing ``grid_ld_data[20]`` to ``u_gridport.gl_wdata[20]`` at FF once on the
+placement's estimate of every net and once on the final extraction, read the port's own stage (the
+SDC's driving cell into the port's net) as::
+
+   22.26   50.46  377.90 v grid_ld_data[20] (in)      (placement's estimate: 22.26 fF, 50.46 ps)
+   16.25   31.24  298.78 v grid_ld_data[20] (in)      (extraction: 16.25 fF, 31.24 ps)
+
+so the estimate of the port's net, which the repair used for the net it had made, puts 6 fF more
+on the driving cell and 19 ps more delay on the data than the routed net has; the rest of the
+28 ps is not yet accounted for (in that session the clock nets were estimated too, unlike in the
+ECO, so its other differences do not carry over).
 
 Fix
 ===
