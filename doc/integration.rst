@@ -239,9 +239,9 @@ section Liberty views). No committed report gives their clock tree path values:
 ``apb_pclk`` and the clock-domain crossings
 -------------------------------------------
 
-``apb_pclk`` (10 ns) is asynchronous to ``clk``, and the block assumes no phase or frequency
-relation between them. Every crossing takes one of two forms (``rtl/lib/msm_sync.sv``,
-``rtl/top/msm_regs_apb.sv``, ``rtl/top/msm_regs_core.sv``; Surat-MSM specification, section 5):
+``apb_pclk`` (10 ns) has no phase relation to ``clk``. Every crossing takes one of two forms
+(``rtl/lib/msm_sync.sv``, ``rtl/top/msm_regs_apb.sv``, ``rtl/top/msm_regs_core.sv``; Surat-MSM
+specification, section 5):
 
 * A single bit through its own ``msm_sync``: two plain flip-flops without reset, output two to
   three receiving-clock edges after the input. These bits are the request into the core and the
@@ -284,8 +284,9 @@ The full rules are in the Surat-MSM interface specification, section Resets. In 
   A running pass, load or drain goes on. A command raised before the APB reset either runs with
   its data as written or does not run. STATUS shows which.
 * The APB domain's copy of the core reset shows in STATUS[9]. A command or counter read while it
-  shows the core in reset completes with PSLVERR and runs nothing. Software should therefore wait
-  for STATUS[9] = 0 after a core reset.
+  shows the core in reset completes with PSLVERR and runs nothing. STATUS[9] shows a core reset in
+  reads whose setup phase is sampled from the third rising ``apb_pclk`` edge after ``rst_n`` falls;
+  software waits for STATUS[9] = 0 after that.
 * No order between the two resets is required, since each works alone. The path from each reset
   pin to the synchronisers' first stages is bounded to 943 ps (``set_max_delay``) and has no hold
   or removal check. The release is synchronised, so it may come at any time relative to the

@@ -23,6 +23,8 @@ Conventions
 * ``LANES`` is the parameter of package ``msm_pkg`` (3 to 6). ``N_INT = ceil(48 / LANES)`` is the
   interpolation interval (8, 10, 12, 16 for 6, 5, 4, 3 lanes); ``N_ANT = 8`` is the anterpolation
   interval.
+* From the rise of ``rst_n`` until the core has left reset, the ``clk`` period must be at most 0.9
+  times the ``apb_pclk`` period.
 
 Top ports (``surat_msm``)
 =========================
@@ -102,6 +104,8 @@ Grid, banks and words
 * Bank word, 64 bits: ``[31:0]`` charge, ``[63:32]`` potential; both signed 32, wrapping.
 * ``grid_ld_data`` and ``grid_dr_data`` carry one bank word per transfer, points in grid order
   ``n = 0 .. 511``.
+* A load or a drain moves one word per ``clk`` cycle while its stream allows it (a load behind a
+  drain also as the overlap rule lets it).
 * Tile parity: ``cfg_parity`` of tile ``t`` is ``{t[2] ^ oz, t[1] ^ oy, t[0] ^ ox}`` of the active
   set: bit d is the coordinate parity (coordinate & 1) of the points that tile handles in dimension
   d (bit 0 = x, 1 = y, 2 = z).
@@ -192,7 +196,7 @@ offset   name          access  fields
                                grid coordinates, modulo 256; only bits 0, 8, 16 are used).
                                Reset 0.
 0x00C    CTRL          W       [0] START, [1] SWAP, [2] LOAD, [3] DRAIN (commands; see below).
-                               Reads return 0 with OKAY.
+                               Bits [31:4] of a write are ignored. Reads return 0 with OKAY.
 0x010    STATUS        R/W1C   [0] busy (a pass runs), [1] done (sticky, W1C), [2] loading,
                                [3] draining, [4] active set, [5] set 0 valid, [6] set 1 valid,
                                [8] refused (sticky, W1C), [9] core in reset.
@@ -204,17 +208,20 @@ offset   name          access  fields
 Writes to PASS_CYCLES, STALL_CYCLES and INFO answer with PSLVERR and have no effect.
 PASS, COUNT and ORIGIN may be written at any time; the core takes PASS and COUNT when a START is
 accepted and ORIGIN when a LOAD is accepted, so a later write affects only later commands.
-STATUS bits 0, 2 to 6 and 9 are synchronised copies of core state and follow it about three
-``apb_pclk`` cycles late. ``done`` is set when a pass completes (each completion is carried as a
-toggle, so a short pass is never missed) and ``refused`` when a command write completes with
-PSLVERR because it was refused or because the core was in reset.
+STATUS bits 0, 2 to 6 and 9 are synchronised copies of core state: a read shows them as the core
+held them two ``apb_pclk`` cycles (plus up to two ``clk`` cycles) before the edge that samples its
+setup phase. ``done`` is set when a pass completes (each completion is carried as a toggle, so a
+short pass is never missed) and ``refused`` when a command write completes with PSLVERR because it
+was refused or because the core was in reset. A completion that arrives in the ``apb_pclk`` cycle
+of a W1C of done leaves done set.
 
 Access timing: an access to PASS, COUNT, ORIGIN, STATUS, INFO, an unmapped address, a CTRL read,
-or a CTRL write with no command bit (or ``apb_pstrb[0] = 0``) completes in its first access cycle
-(``apb_pready`` high with ``apb_penable``). A CTRL write with a command, and a read of PASS_CYCLES
-or STALL_CYCLES, waits (``apb_pready`` low) for the crossing handshake and then completes; it never
-waits for a pass, a load or a drain to finish. The first access after an APB reset may take one wait cycle
-(Resets).
+a CTRL write with no command bit (or ``apb_pstrb[0] = 0``), or a write to PASS_CYCLES or
+STALL_CYCLES completes in its first access cycle (``apb_pready`` high with ``apb_penable``). A CTRL
+write with a command, and a read of PASS_CYCLES or STALL_CYCLES, waits (``apb_pready`` low) for the
+crossing handshake and then completes; it never waits for a pass, a load or a drain to finish. It
+completes within 10 ``apb_pclk`` cycles plus 10 ``clk`` cycles of the edge that samples its setup
+phase. The first access after an APB reset may take one wait cycle (Resets).
 
 Commands
 --------
@@ -234,14 +241,18 @@ LOAD       no load runs                                           captures ORIGI
                                                                   idle set invalid, loads 512 words;
                                                                   the set becomes valid when the last
                                                                   word is written
-DRAIN      no drain and no load runs, and the idle set is valid   drains 512 words of the idle set
+DRAIN      no drain and no load runs, and the idle set is valid   drains 512 words of the idle set;
+                                                                  the set stays valid and unchanged
 LOAD+      both of the above hold                                 the drain starts first, with the idle
 DRAIN                                                             set's origin copy as it was; the load
                                                                   then runs behind it (overlap rule)
 =========  ===========================================================================================
 
-Any other combination of command bits is refused. After a core reset both sets are invalid and set
-0 is active, so the first commands must be LOAD (into set 1), SWAP, LOAD (into set 0) as needed.
+Any other combination of command bits is refused. A CTRL write with no command bit, or with
+``apb_pstrb[0]`` = 0, is no command: it completes OKAY and has no effect. A load runs until its
+last word is written, a drain until its last word has left on ``grid_dr_*``. After a core reset
+both sets are invalid and set 0 is active, so the first commands must be LOAD (into set 1), SWAP,
+LOAD (into set 0) as needed.
 
 A pass: the core takes COUNT particles from the queue, in order, one every ``N_ANT`` (anterpolation)
 or ``N_INT`` (interpolation) enabled cycles. A pass with COUNT = 0 completes at once. Particles
@@ -263,8 +274,10 @@ Meeting cases:
 * START, SWAP, LOAD or DRAIN while a pass, load or drain runs: as the table (a LOAD during a pass
   or a drain is accepted; a DRAIN during a pass is accepted; everything else that conflicts is
   refused).
-* Queue full: ``part_ready`` is low; nothing is lost. Queue empty while particles of a pass remain:
-  the stall rises and the pipeline waits.
+* Queue full: ``part_ready`` is low; nothing is lost. With no pass running, ``part_ready`` takes
+  257 particles (256 in the queue, one in the ingress register). Queue empty while particles of a
+  pass remain: the stall rises and the pipeline waits. The particles already taken wait too, so a
+  source must send all COUNT particles of a pass without waiting for their results.
 * Result back-pressure: ``res_ready`` low fills the egress buffer; the stall rises before it can
   overflow; no result is lost or repeated.
 * ``grid_dr_ready`` low holds the drain; ``grid_ld_valid`` low holds the load. Neither is affected
@@ -317,13 +330,16 @@ Resets
   finds already raised as refused and runs nothing; it runs no request until it has seen that copy
   show the reset and then the request low, so a command whose write completes with PSLVERR never
   runs after the reset. This holds for every ``rst_n`` pulse that clears the first flip-flops of the
-  two synchronisers, however short.
+  two synchronisers, however short. From the rise of ``rst_n`` until the core has left reset, the
+  ``clk`` period must be at most 0.9 times the ``apb_pclk`` period.
 * The first access after either reset ends is served normally. The APB logic leaves its reset up to
   four ``apb_pclk`` edges after ``apb_presetn`` rises; an access that starts before that is served
   as after the reset (it reads reset values and its write is kept), a local access in its first
   access cycle if ``apb_presetn`` was low at two or more rising edges of ``apb_pclk`` and after one
   wait cycle if at one, an access that needs the core once the APB logic has left reset.
-  ``apb_presetn`` must be low at one rising edge of ``apb_pclk`` at least.
+  ``apb_presetn`` must be low at one rising edge of ``apb_pclk`` at least (two at power-up). The
+  setup phase of an access is sampled at the second rising edge of ``apb_pclk`` after
+  ``apb_presetn`` rises at the earliest.
 
 Tile ports (``msm_tile``)
 =========================

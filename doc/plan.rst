@@ -176,11 +176,11 @@ the stall.
 --------------------------
 
 Throughput: one particle per ``N_ANT = 8`` cycles in anterpolation and ``N_INT`` in interpolation
-(8 at six lanes, 16 at three). Latency from a particle's input handshake into an idle block to its
-last result beat: at most 28 cycles plus ``N_INT``; the top takes 7 cycles of it (ingress, queue
-write and read, read data and column registers, two combiner stages, egress) and the tile the rest
-(34 at three lanes, 26 at six). The measured values are in the README, from the bench run
-``workload``.
+(8 at six lanes, 16 at three). Latency from a particle's queue read to its last result beat, without
+stalls: at most 28 cycles plus ``N_INT`` (from the input handshake into an empty queue, 42 at three
+lanes); the top takes 7 cycles of it (ingress, queue write and read, read data and column
+registers, two combiner stages, egress) and the tile the rest (34 at three lanes, 26 at six). The
+measured values are in the README, from the bench run ``workload``.
 
 4. Memories
 ===========
