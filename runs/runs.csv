@@ -101,3 +101,5 @@ msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,4c0a87b,2026-12-24 05:04,records/03
 both,flat,21.5,,-4.0,,,,,4c0a87b,2026-12-24 06:23,records/031-build-b-eco-signoff.rst,"FAIL: hold -2.24 SS / -3.97 FF at u_gridport.gl_wdata[20]; setup +21.46 SS, skew 77.98 ps, insertion 529.69 ps"
 surat_msm,signoff,16.3,,-1.4,,0,115934.3,24069,4c0a87b,2026-12-24 06:42,records/031-build-b-eco-signoff.rst,"SIGNOFF FAIL: slack (hold -1.44 ps, one grid-port input), clocks (slew 116 ps at TT, 9 pins), record; early views alike; 231.06 mW"
 both,flat,,,,,,,,b409ffe,2026-12-24 07:08,records/032-handoff-above-derates-build-b.rst,"make handoff on build B with the tile pair for the top's derates: every check passed (1291 s); flat-views: no defect, top pair within 0.9 ps, tile pair nowhere kinder"
+surat_msm,signoff,,,,,,,,121ac0f,2026-12-24 16:00,records/033-bench-apb-reset-waits.rst,"function checks with the narrowed APB wait check: design, bench, coverage, mutants PASS; bench 9 of 9 at LANES 3 to 6"
+msm_tile,signoff,,,,,,,,121ac0f,2026-12-24 16:02,records/033-bench-apb-reset-waits.rst,"function checks with the narrowed APB wait check: design, bench, coverage, mutants PASS"

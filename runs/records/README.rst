@@ -87,4 +87,10 @@ Records
 025    Clean make signoff of c49160a: every item passed in one run (9630 s), figures as 023
 026    Release bars on the build of c49160a; hand-off with early and late views of both levels
 027    Hand-off views with setup tables over the input transition; release 1.1
+028    Hand-off pairs through the driving cell, at six loads and over the clock's transition
+029    ECO routing only the changed nets: the extraction took the kept wires' patches
+030    The top built with the tile's early and late views and a clock plan for its hold
+031    Build B with the ECO's second hold repair: two input-port hold misses, sign-off FAIL
+032    Hand-off and views against flat timing with the tile's pair for the top's derates
+033    Bench with the APB wait check around an APB reset: nine runs at every lane count pass
 =====  ==========================================================================================
