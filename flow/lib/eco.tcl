@@ -40,6 +40,9 @@ namespace eval msm::eco {
   # Worst hold slack (ps) of each corner on the repair's view after the last
   # round's repairs (corner -> slack), for the report after the ECO.
   variable repair_view_hold [dict create]
+  # Keep the input ports' nets as routed during the hold repairs (a level's
+  # setting; see repair_hold).
+  variable keep_port_nets 0
 }
 
 proc msm::eco::note { text } {
@@ -151,82 +154,122 @@ proc msm::eco::size_clock_leaves { limit_ps { far_um 30.0 } } {
     if { $net == "NULL" } {
       continue
     }
-    set leaves [msm::clock::leaf_nets $net]
-    foreach leaf $leaves {
-      set n [lindex $leaf 0]
-      set worst 0.0
-      set worst_pin ""
+    foreach root [msm::eco::clock_roots $net] {
+      incr resized [msm::eco::size_tree_leaves $root $limit_ps $far_um]
+    }
+  }
+  return $resized
+}
+
+# The roots of a clock's trees: the clock port's net and the output net of
+# every clock gate below it (through repeaters and further gates). A gated
+# tree is mended on its own: a far sink moves only to another leaf of the
+# same gate. Until the build of commit 7904a6c the leaves were found through
+# repeaters only, from the port's net, so no leaf behind a clock gate was
+# mended: one of the gated tree (a BUFx24 driving two registers of u_bank5
+# 80 um from it) read 116 ps of clock slew at the typical corner at sign-off.
+proc msm::eco::clock_roots { net } {
+  set roots [list $net]
+  set todo [list $net]
+  while { [llength $todo] > 0 } {
+    set root [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach n [msm::clock::tree_nets $root] {
       foreach it [msm::clock::sink_iterms $n] {
-        if { ![msm::clock::is_register [$it getInst]] } {
+        set inst [$it getInst]
+        if { ![msm::clock::is_gate $inst] } {
           continue
         }
-        set pin [sta::find_pin "[[$it getInst] getName]/[[$it getMTerm] getName]"]
-        set slew [get_property $pin slew_max]
-        if { $slew > $worst } {
-          set worst $slew
-          set worst_pin [[$it getInst] getName]
-          set worst_it $it
+        set out [msm::clock::output_net $inst]
+        if { $out != "NULL" && [lsearch -exact $roots $out] < 0 } {
+          lappend roots $out
+          lappend todo $out
         }
       }
-      if { $worst <= $limit_ps } {
+    }
+  }
+  return $roots
+}
+
+# The leaves of one tree (below a root net, through repeaters): see
+# size_clock_leaves. Returns the number of leaves mended.
+proc msm::eco::size_tree_leaves { root limit_ps far_um } {
+  set resized 0
+  set leaves [msm::clock::leaf_nets $root]
+  foreach leaf $leaves {
+    set n [lindex $leaf 0]
+    set worst 0.0
+    set worst_pin ""
+    foreach it [msm::clock::sink_iterms $n] {
+      if { ![msm::clock::is_register [$it getInst]] } {
         continue
       }
-      set driver ""
-      foreach it [$n getITerms] {
-        if { [$it getIoType] == "OUTPUT" } {
-          set driver [$it getInst]
-        }
+      set pin [sta::find_pin "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [[$it getInst] getName]
+        set worst_it $it
       }
-      if { $driver != "" && [msm::clock::is_repeater $driver] } {
-        set far [msm::eco::far_sink $driver $worst_it $far_um]
-        if { $far != "" } {
-          # The far sink goes onto the nearest other leaf of the same tree
-          # whose driver stands within far_um of it; only where there is
-          # none does a copy of its driver stand beside it (a copy hangs on
-          # the parent net with the far sink's long wire: on the top's first
-          # ECO it took 268 ps of input slew at the typical corner and
-          # clocked its register 16 ps after the latest leaf).
-          set other [msm::eco::nearest_leaf $leaves $n $worst_it $far_um]
-          if { $other != "" } {
-            lassign $other to_net dist
-            $worst_it disconnect
-            $worst_it connect $to_net
-            msm::eco::mark_changed $n
-            msm::eco::mark_changed $to_net
-            incr resized
-            msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, %.1f um from its driver %s;\
- the sink moved to leaf %s, whose driver stands %.1f um from it" [$n getName] $worst \
-              $worst_pin $far [$driver getName] [$to_net getName] $dist]
-            continue
-          }
-          set moved [msm::eco::isolate_clock_sinks $n $driver $worst_it]
+    }
+    if { $worst <= $limit_ps } {
+      continue
+    }
+    set driver ""
+    foreach it [$n getITerms] {
+      if { [$it getIoType] == "OUTPUT" } {
+        set driver [$it getInst]
+      }
+    }
+    if { $driver != "" && [msm::clock::is_repeater $driver] } {
+      set far [msm::eco::far_sink $driver $worst_it $far_um]
+      if { $far != "" } {
+        # The far sink goes onto the nearest other leaf of the same tree
+        # whose driver stands within far_um of it; only where there is
+        # none does a copy of its driver stand beside it (a copy hangs on
+        # the parent net with the far sink's long wire: on the top's first
+        # ECO it took 268 ps of input slew at the typical corner and
+        # clocked its register 16 ps after the latest leaf).
+        set other [msm::eco::nearest_leaf $leaves $n $worst_it $far_um]
+        if { $other != "" } {
+          lassign $other to_net dist
+          $worst_it disconnect
+          $worst_it connect $to_net
+          msm::eco::mark_changed $n
+          msm::eco::mark_changed $to_net
           incr resized
           msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, %.1f um from its driver %s;\
- no other leaf near; a copy of the driver beside it drives %d sink(s)" [$n getName] $worst \
-            $worst_pin $far [$driver getName] $moved]
+ the sink moved to leaf %s, whose driver stands %.1f um from it" [$n getName] $worst \
+            $worst_pin $far [$driver getName] [$to_net getName] $dist]
           continue
         }
-      }
-      if { $driver == "" || ![msm::clock::is_repeater $driver] } {
-        msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, driver is no repeater;\
- left as is" [$n getName] $worst $worst_pin]
-        continue
-      }
-      set old [[$driver getMaster] getName]
-      set new [msm::eco::next_drive $old]
-      if { $new == "" } {
-        set moved [msm::eco::split_clock_leaf $n $driver]
+        set moved [msm::eco::isolate_clock_sinks $n $driver $worst_it]
         incr resized
-        msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, %s has no larger drive;\
- a copy of it beside them drives %d of its sinks" [$n getName] $worst $worst_pin $old $moved]
+        msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, %.1f um from its driver %s;\
+ no other leaf near; a copy of the driver beside it drives %d sink(s)" [$n getName] $worst \
+          $worst_pin $far [$driver getName] $moved]
         continue
       }
-      $driver swapMaster [[ord::get_db] findMaster $new]
-      msm::eco::mark_changed $n
-      incr resized
-      msm::eco::note [format "clock leaf %s: slew %.1f ps at %s; driver %s %s -> %s" \
-        [$n getName] $worst $worst_pin [$driver getName] $old $new]
     }
+    if { $driver == "" || ![msm::clock::is_repeater $driver] } {
+      msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, driver is no repeater;\
+ left as is" [$n getName] $worst $worst_pin]
+      continue
+    }
+    set old [[$driver getMaster] getName]
+    set new [msm::eco::next_drive $old]
+    if { $new == "" } {
+      set moved [msm::eco::split_clock_leaf $n $driver]
+      incr resized
+      msm::eco::note [format "clock leaf %s: slew %.1f ps at %s, %s has no larger drive;\
+ a copy of it beside them drives %d of its sinks" [$n getName] $worst $worst_pin $old $moved]
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $new]
+    msm::eco::mark_changed $n
+    incr resized
+    msm::eco::note [format "clock leaf %s: slew %.1f ps at %s; driver %s %s -> %s" \
+      [$n getName] $worst $worst_pin [$driver getName] $old $new]
   }
   return $resized
 }
@@ -512,6 +555,72 @@ proc msm::eco::release_changed_wires { } {
  nets no longer exist"
 }
 
+# The nets of the input ports that are no clock: the SDC's driving cell drives
+# each of them.
+proc msm::eco::port_nets { } {
+  set clocks [msm::eco::clock_ports]
+  set nets {}
+  foreach bterm [[msm::block] getBTerms] {
+    if { [$bterm getIoType] != "INPUT" || [lsearch -exact $clocks [$bterm getName]] >= 0 } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Hold repair on the repair's view. With keep_port_nets, the input ports'
+# nets are dont_touch during the repair, so that a hold buffer goes behind the
+# port's first cell and the port's net keeps its extracted wires: the repair
+# inserts its buffer at the first driver of the path whose net it may change,
+# which on an input-port path is the port, and the port's net then takes the
+# placement's estimate. That estimate put 22.26 fF on the SDC's driving cell
+# (BUFx2) where the routed net has 16.25 fF, 19 ps of delay that the routed
+# top did not have (build of commit 7904a6c, grid_ld_data[20] to
+# u_gridport.gl_wdata[20] at the fast corner; run record 031), and the two
+# input-port paths whose nets the repair had split lost 28 and 35 ps of hold
+# against the extraction, where every other endpoint kept at least 12.3 ps of
+# its 20 ps margin. If hold stays under the margin with the ports' nets kept
+# (a port that drives its register with no cell between), the repair runs
+# once more with them free; the excerpt gives the worst hold after each.
+proc msm::eco::repair_hold { hold_margin_ps } {
+  variable keep_port_nets
+  set args [list -hold -hold_margin $hold_margin_ps -setup_margin 0 -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose]
+  if { !$keep_port_nets } {
+    repair_timing {*}$args
+    return
+  }
+  set nets [msm::eco::port_nets]
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  repair_timing {*}$args
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+  set worst [msm::eco::worst_hold_ps]
+  msm::eco::note [format "hold repair with the %d input ports' nets kept as routed: worst hold\
+ %.1f ps on the repair's view, %d misses" [llength $nets] $worst [sta::endpoint_violation_count min]]
+  if { $worst < $hold_margin_ps - 0.5 } {
+    repair_timing {*}$args
+    msm::eco::note [format "hold repaired again with the ports' nets free: worst hold %.1f ps,\
+ %d misses" [msm::eco::worst_hold_ps] [sta::endpoint_violation_count min]]
+  }
+}
+
+# The worst hold slack (ps) over the session's corners.
+proc msm::eco::worst_hold_ps { } {
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    set worst [expr { min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene min]]) }]
+  }
+  return $worst
+}
+
 # One ECO round with the given margins (ps and per cent); clock_slew_ps is the
 # late sink slew above which a clock leaf driver is resized (0: none).
 proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock_slew_ps } {
@@ -532,8 +641,7 @@ proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock
   # keeps setup.
   variable setup_margin_ps
   repair_timing -setup -setup_margin $setup_margin_ps -skip_gate_cloning -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -skip_buffer_removal \
-    -skip_gate_cloning -skip_pin_swap -verbose
+  msm::eco::repair_hold $hold_margin_ps
   msm::eco::note_repair_view
   # The clock leaves last: a leaf split by odb (a net that the parasitics
   # estimator did not make) stops the estimator's next update (EST-0104), and
@@ -549,8 +657,7 @@ proc msm::eco::round { index hold_margin_ps slew_margin_pct cap_margin_pct clock
   # adds are legalised the same way.
   msm::eco::use_placement_estimate
   msm::eco::note [msm::eco::slack_line "after the legaliser (repair's view)"]
-  repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 0 -skip_buffer_removal \
-    -skip_gate_cloning -skip_pin_swap -verbose
+  msm::eco::repair_hold $hold_margin_ps
   msm::eco::note_repair_view
   msm::eco::legalise_and_release $before
   global_route -end_incremental -congestion_report_file \

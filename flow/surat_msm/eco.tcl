@@ -124,6 +124,11 @@ proc surat_msm::eco::balance_tiles { } {
   }
 }
 
+# The input ports' nets keep their extracted wires during the hold repairs
+# (msm::eco::repair_hold): their driving cell, a BUFx2, turns the placement
+# estimate's excess on a long port net into delay that the routed top lacks.
+set ::msm::eco::keep_port_nets 1
+
 # Setup margin of the round's setup repair (ps): the requirement's margin at
 # the slow corner is 20 ps at sign-off and in flat timing, which read the
 # top 1.9 and 1.2 ps below the ECO's own extracted figure in the build of
