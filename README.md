@@ -69,6 +69,17 @@ run records 028 to 032). A build of the present commit has not been made from a 
 **RTL**: frozen at commit 7568dc7, with one change after the freeze (design review table, row
 F-1): the grid port's origin registers take the core reset, found by the four-state simulation.
 
+**Bench**: the APB wait check around an APB reset follows the interface specification (sections
+Resets and Access timing): a local access waits at most one cycle after a one-edge APB reset and
+none after a longer one, and run `apb_reset` fails if the first access after its three-edge reset
+waits. The nine runs pass at LANES 3 to 6 and sign-off's function checks pass at both levels on
+the RTL of 5928988 (run record 033); a planted `pready_d` fault fails all nine runs.
+
+**Specification**: the interface specification, the plan (section 3.5) and the integration notes
+state the earliest APB access after an APB reset, the `clk` to `apb_pclk` ratio while the core
+leaves reset, the latency bound without stalls, and outcomes they had left out (queue capacity,
+CTRL writes without a command, access completion bounds, STATUS timing, load and drain ends).
+
 **Release 1.2 work** (this round; run records 028 to 032). The top's closure is reworked at its
 causes; every figure here is from build B, an incremental build in a clone of the flow of commit
 21bc834 with the ECO of 7904a6c (the tile of a3fd6be, rebuilt with the same figures), not from a
