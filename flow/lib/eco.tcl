@@ -43,6 +43,11 @@ namespace eval msm::eco {
   # Keep the input ports' nets as routed during the hold repairs (a level's
   # setting; see repair_hold).
   variable keep_port_nets 0
+  # Hold margin (ps) added for a port's own net where the repair must change
+  # it (repair_hold): the hold lost between the placement's estimate of such
+  # a net and its extraction, 28.2 and 35.0 ps in build B (run record 031),
+  # 15.9 and 18.6 ps in the build of commit 9c1084e.
+  variable port_extra_margin_ps 20
 }
 
 proc msm::eco::note { text } {
@@ -272,6 +277,130 @@ proc msm::eco::size_tree_leaves { root limit_ps far_um } {
       [$n getName] $worst $worst_pin [$driver getName] $old $new]
   }
   return $resized
+}
+
+# Long clock wires: a clock net (any tree, gated ones too) whose worst sink
+# slew at the slow corner exceeds limit_ps gets a repeater (master) halfway
+# between its driver and the centroid of its sinks farther than far_um from
+# the driver, and those sinks move to the repeater's output. repair_design
+# leaves clock nets alone; the clock plan's feed of a register file's clock
+# group hangs on the tree level that reaches the group's target, which may be
+# far away: in the build of commit 9c1084e the write clock group of u_bank7 was
+# fed from a net whose driver stood 237.8 um away, and the first buffer of
+# its delay chain read 354 ps of input slew at SS at sign-off (limit 320 ps).
+# Run among the level's edits before the repairs, on extracted wires and
+# before the placement's estimate is made, so that the estimator knows the
+# new net (a net made by odb after it stops its update, EST-0104). Returns
+# the number of repeaters.
+proc msm::eco::repeat_long_clock_wires { limit_ps far_um master_name } {
+  variable repeat_count
+  if { ![info exists repeat_count] } {
+    set repeat_count 0
+  }
+  set block [msm::block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    msm::error "eco: no master $master_name for clock repeaters"
+  }
+  set in_mterm ""
+  set out_mterm ""
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [$mterm getIoType] == "INPUT" } {
+      set in_mterm [$mterm getName]
+    } elseif { [$mterm getIoType] == "OUTPUT" } {
+      set out_mterm [$mterm getName]
+    }
+  }
+  set count 0
+  set seen [dict create]
+  foreach clock_port [msm::eco::clock_ports] {
+    set port_net [$block findNet $clock_port]
+    if { $port_net == "NULL" } {
+      continue
+    }
+    foreach root [msm::eco::clock_roots $port_net] {
+      foreach net [msm::clock::tree_nets $root] {
+        set name [$net getName]
+        if { [dict exists $seen $name] } {
+          continue
+        }
+        dict set seen $name 1
+        set driver ""
+        foreach it [$net getITerms] {
+          if { [$it getIoType] == "OUTPUT" } {
+            set driver [$it getInst]
+          }
+        }
+        if { $driver == "" } {
+          continue
+        }
+        set worst 0.0
+        set worst_pin ""
+        set sinks [msm::clock::sink_iterms $net]
+        foreach it $sinks {
+          set pin [sta::find_pin "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+          if { $pin == "NULL" || $pin == "" } {
+            continue
+          }
+          set slew [get_property $pin slew_max]
+          if { $slew > $worst } {
+            set worst $slew
+            set worst_pin [[$it getInst] getName]/[[$it getMTerm] getName]
+          }
+        }
+        if { $worst <= $limit_ps } {
+          continue
+        }
+        lassign [$driver getLocation] dx dy
+        set far {}
+        set sx 0
+        set sy 0
+        foreach it $sinks {
+          lassign [msm::clock::iterm_xy $it] x y
+          if { [msm::um [expr { abs($x - $dx) + abs($y - $dy) }]] > $far_um } {
+            lappend far $it
+            set sx [expr { $sx + $x }]
+            set sy [expr { $sy + $y }]
+          }
+        }
+        if { [llength $far] == 0 } {
+          msm::eco::note [format "clock net %s: slew %.1f ps at %s, no sink farther than %.0f um\
+ from its driver; left as is" $name $worst $worst_pin $far_um]
+          continue
+        }
+        set cx [expr { round(($dx + $sx / [llength $far]) / 2.0) }]
+        set cy [expr { round(($dy + $sy / [llength $far]) / 2.0) }]
+        incr repeat_count
+        set rep [odb::dbInst_create $block $master "eco_clock_repeater_$repeat_count"]
+        if { $rep == "NULL" } {
+          msm::error "eco: an instance eco_clock_repeater_$repeat_count exists"
+        }
+        set rep_net [odb::dbNet_create $block "eco_clock_repeater_net_$repeat_count"]
+        $rep_net setSigType CLOCK
+        if { [$net getNonDefaultRule] != "NULL" } {
+          $rep_net setNonDefaultRule [$net getNonDefaultRule]
+        }
+        [$rep findITerm $in_mterm] connect $net
+        [$rep findITerm $out_mterm] connect $rep_net
+        foreach it $far {
+          $it disconnect
+          $it connect $rep_net
+        }
+        $rep setLocation $cx $cy
+        $rep setPlacementStatus PLACED
+        msm::eco::mark_changed $net
+        msm::eco::mark_changed $rep_net
+        incr count
+        msm::eco::note [format "clock net %s: slew %.1f ps at %s; repeater %s (%s) halfway to\
+ its %d sink(s) farther than %.0f um from the driver %s" $name $worst $worst_pin \
+          [$rep getName] $master_name [llength $far] $far_um [$driver getName]]
+      }
+    }
+  }
+  return $count
 }
 
 # The nearest leaf net of the list ({net x y} each, x y its driver's
@@ -585,7 +714,11 @@ proc msm::eco::port_nets { } {
 # against the extraction, where every other endpoint kept at least 12.3 ps of
 # its 20 ps margin. If hold stays under the margin with the ports' nets kept
 # (a port that drives its register with no cell between), the repair runs
-# once more with them free; the excerpt gives the worst hold after each.
+# once more on those ports' own nets alone, every other net dont_touch, with
+# the margin raised by port_extra_margin_ps for the estimate's error there
+# (in the build of commit 9c1084e, such a pass at the plain margin left
+# scan_in[16] to u_ingress.in_data[41] at +2.9 ps at FF at sign-off against
+# 20 ps on the repair's view); the excerpt gives the worst hold after each.
 proc msm::eco::repair_hold { hold_margin_ps } {
   variable keep_port_nets
   set args [list -hold -hold_margin $hold_margin_ps -setup_margin 0 -skip_buffer_removal \
@@ -605,11 +738,51 @@ proc msm::eco::repair_hold { hold_margin_ps } {
   set worst [msm::eco::worst_hold_ps]
   msm::eco::note [format "hold repair with the %d input ports' nets kept as routed: worst hold\
  %.1f ps on the repair's view, %d misses" [llength $nets] $worst [sta::endpoint_violation_count min]]
-  if { $worst < $hold_margin_ps - 0.5 } {
-    repair_timing {*}$args
-    msm::eco::note [format "hold repaired again with the ports' nets free: worst hold %.1f ps,\
- %d misses" [msm::eco::worst_hold_ps] [sta::endpoint_violation_count min]]
+  if { $worst >= $hold_margin_ps - 0.5 } {
+    return
   }
+  # The ports whose own net reaches a register under the margin (nothing
+  # between them to take a buffer): only their nets may change, with the
+  # port margin, every other net being dont_touch.
+  variable port_extra_margin_ps
+  set bare {}
+  foreach net $nets {
+    foreach it [$net getITerms] {
+      if { ![$it isInputSignal] } {
+        continue
+      }
+      set pin [sta::find_pin "[[$it getInst] getName]/[[$it getMTerm] getName]"]
+      if { $pin == "NULL" || $pin == "" } {
+        continue
+      }
+      if { [get_property $pin slack_min] < $hold_margin_ps - 0.5 } {
+        lappend bare $net
+        break
+      }
+    }
+  }
+  set held {}
+  foreach net [[msm::block] getNets] {
+    if { [$net isSpecial] || [lsearch -exact $bare $net] >= 0 || [$net isDoNotTouch] } {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  set port_margin [expr { $hold_margin_ps + $port_extra_margin_ps }]
+  set port_args [list -hold -hold_margin $port_margin -setup_margin 0 -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -verbose]
+  set failed [catch { repair_timing {*}$port_args } message]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  if { $failed } {
+    msm::error "eco: hold repair on the ports' own nets: $message"
+  }
+  msm::eco::note [format "hold repaired on the nets of %d ports that reach a register under the\
+ margin (%s), with a margin of %.0f ps, every other net kept: worst hold %.1f ps, %d misses" \
+    [llength $bare] [join [lmap n $bare { $n getName }] " "] $port_margin \
+    [msm::eco::worst_hold_ps] [sta::endpoint_violation_count min]]
 }
 
 # The worst hold slack (ps) over the session's corners.

@@ -129,6 +129,17 @@ proc surat_msm::eco::balance_tiles { } {
 # estimate's excess on a long port net into delay that the routed top lacks.
 set ::msm::eco::keep_port_nets 1
 
+# The level's edits ahead of the repairs: the tiles' clock pins, then long
+# clock wires (msm::eco::repeat_long_clock_wires) at repair_design's slew
+# target, 75% of the 320 ps limit, with a BUFx12f (the clock plan's feed
+# buffer) halfway to the sinks farther than 50 um (the clock plan's far
+# branch distance).
+proc surat_msm::eco::pre_repair_edits { } {
+  surat_msm::eco::balance_tiles
+  msm::eco::note "long clock wires given a repeater:\
+ [msm::eco::repeat_long_clock_wires 240.0 50.0 BUFx12f_ASAP7_75t_L]"
+}
+
 # Setup margin of the round's setup repair (ps): the requirement's margin at
 # the slow corner is 20 ps at sign-off and in flat timing, which read the
 # top 1.9 and 1.2 ps below the ECO's own extracted figure in the build of
@@ -150,6 +161,6 @@ proc surat_msm::eco { } {
  tile's early and late views are not read as pairs"
   }
   msm::eco::note "tile instances: $pairs Liberty cells msm_tile (an early and a late view a corner)"
-  set ::msm::eco::pre_repair_edits surat_msm::eco::balance_tiles
+  set ::msm::eco::pre_repair_edits surat_msm::eco::pre_repair_edits
   msm::eco::round 1 $hold_margin_ps $slew_margin_pct $cap_margin_pct $clock_slew_ps
 }
