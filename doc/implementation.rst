@@ -73,7 +73,13 @@ stage reads the route stage's database. One round:
    lie more than 10 ps after the mean of the top's registers loses as many BUFx2 cells of its
    pin's chain (``remove_buffers``) as make up the difference at 20 ps each. An early tile is
    left as it is: ``insert_buffer`` stopped in the legaliser on this database (signal 8 in
-   ``dpl::Opendp::pointOffMacro``), and a buffer made by odb stops the estimator (EST-0104);
+   ``dpl::Opendp::pointOffMacro``), and a buffer made by odb stops the estimator (EST-0104).
+   Then long clock wires: a clock net of any tree, gated ones included, whose worst sink slew at
+   the slow corner exceeds 240 ps (``repair_design``'s target, 75% of 320 ps) gets a BUFx12f
+   halfway to its sinks farther than 50 um from its driver (``repair_design`` leaves clock nets
+   alone; in the build of commit 9c1084e the feed of ``u_bank7``'s write clock group hung 237.8 um
+   from its group and the group's first delay buffer read 354 ps of input slew at SS at sign-off).
+   These edits come before the placement's estimate is made, so the estimator knows their nets;
 #. the resizer's estimate for the nets that the repairs create or change becomes the placement's,
    and the extraction is read again over it: with the global router's estimate every repair
    reroutes its nets by the incremental global router, which stopped the top's ECO in
@@ -82,7 +88,18 @@ stage reads the route stage's database. One round:
    estimate the level's own edits (``remove_buffers``) stopped with GRT-0703; then
    ``repair_design`` with a slew and a capacitance margin; ``repair_timing -setup`` with the
    level's setup margin (the top's: 25 ps; 5 ps before commit 865d585); ``repair_timing -hold``
-   with the level's hold margin, setup kept; then the clock leaves: a leaf driver whose register sinks see
+   with the level's hold margin, setup kept. The top keeps the input ports' nets dont_touch
+   during it: the repair inserts its buffer at the path's first driver whose net it may change,
+   on an input-port path the port, whose net then takes the placement's estimate, which put
+   22.26 fF on the SDC's BUFx2 driving cell where the routed net had 16.25 fF (19 ps more delay;
+   build B, record 031), and the two port paths it split lost 28 and 35 ps of hold. A port whose
+   own net reaches a register under the margin with nothing between them (``scan_in[16]`` into
+   ``u_ingress``) is then repaired on its own net alone, every other net dont_touch, with 20 ps
+   more margin (in build C, run record 034, that pass left the same +2.7 ps at FF at sign-off as
+   the plain margin had: its estimate's error there is larger than 20 ps, and the loss of the
+   round fell from 28 to 35 ps to 16 to 19 ps, not to zero); then the clock leaves of every tree, gated ones included (until commit 9c1084e
+   only the trees reached from the clock port through repeaters were looked at, so a gated leaf
+   with 116 ps of clock slew at TT passed the ECO untouched in build B): a leaf driver whose register sinks see
    more than the level's clock slew bound at the slow corner gets the next drive of its buffer
    family; where the worst sink stands more than 30 um from the driver, it moves onto the nearest
    other leaf of the same tree whose driver stands within 30 um of it, and only where there is

@@ -103,3 +103,8 @@ surat_msm,signoff,16.3,,-1.4,,0,115934.3,24069,4c0a87b,2026-12-24 06:42,records/
 both,flat,,,,,,,,b409ffe,2026-12-24 07:08,records/032-handoff-above-derates-build-b.rst,"make handoff on build B with the tile pair for the top's derates: every check passed (1291 s); flat-views: no defect, top pair within 0.9 ps, tile pair nowhere kinder"
 surat_msm,signoff,,,,,,,,121ac0f,2026-12-24 16:00,records/033-bench-apb-reset-waits.rst,"function checks with the narrowed APB wait check: design, bench, coverage, mutants PASS; bench 9 of 9 at LANES 3 to 6"
 msm_tile,signoff,,,,,,,,121ac0f,2026-12-24 16:02,records/033-bench-apb-reset-waits.rst,"function checks with the narrowed APB wait check: design, bench, coverage, mutants PASS"
+surat_msm,eco,16.1,,4.1,,,115934.3,24110,270ac86,2026-12-24 18:02,records/034-build-c-signoff-pass-flat-hold.rst,"build C, ECO of 9c1084e: ports' nets kept; sign-off slack and clocks pass, electrical fails (354 ps at a clock group's delay buffer)"
+msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,270ac86,2026-12-24 19:35,records/034-build-c-signoff-pass-flat-hold.rst,"build C's tile, identical to record 025's: SIGNOFF PASS (26 checks)"
+surat_msm,eco,15.8,,4.1,,,115934.3,23956,270ac86,2026-12-24 19:01,records/034-build-c-signoff-pass-flat-hold.rst,"build C, ECO of 1f23f8c: one clock repeater, 2,766 new cells, 5,365 nets routed; hold lost 15.9/18.6 ps"
+surat_msm,signoff,18.2,,2.7,,0,115934.3,23956,270ac86,2026-12-24 20:03,records/034-build-c-signoff-pass-flat-hold.rst,"SIGNOFF PASS (28 checks, late views; timing group with early views passes); 231.01 mW"
+both,flat,28.5,,-2.1,,,,,270ac86,2026-12-24 20:12,records/034-build-c-signoff-pass-flat-hold.rst,"FAIL: hold -0.16 SS at u_gridport.gl_wdata[34], -2.11 FF at u_ingress.in_data[41]/SI; skew 71.91 ps, insertion 529.08 ps"

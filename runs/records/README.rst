@@ -93,4 +93,5 @@ Records
 031    Build B with the ECO's second hold repair: two input-port hold misses, sign-off FAIL
 032    Hand-off and views against flat timing with the tile's pair for the top's derates
 033    Bench with the APB wait check around an APB reset: nine runs at every lane count pass
+034    Build C: both levels SIGNOFF PASS with the port-net and clock-wire ECO; flat hold -2.11 ps
 =====  ==========================================================================================
