@@ -10,13 +10,15 @@ described at the end.
 .. contents::
    :local:
 
-Release 1.2 (in progress)
-=========================
+Release 1.2 (deferred)
+======================
 
-Release 1.2 is not made yet. From commit 865d585 on the flow differs from release 1.1's: the top
+Release 1.2 is not made. From commit 865d585 on the flow differs from release 1.1's: the top
 is built and signed off with the tile's early and late views, its clock tree follows a new plan
 for the register files and the port registers, and its ECO routes only the nets it changes
-(Surat-MSM implementation notes; run records 029 to 031). Release 1.2 is to be the result of
+(Surat-MSM implementation notes; run records 029 to 031 and 034). The full build of the flow of
+commit 1f23f8c (build C, run record 034) is SIGNOFF PASS at both levels but fails flat timing's
+hold by 2.11 ps at FF, so ``make signoff`` does not pass on it. Release 1.2 is to be the result of
 ``make release`` and ``make flat-views`` from a clean checkout of one committed tree, with every
 item passing.
 

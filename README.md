@@ -29,11 +29,13 @@ the hand-off views' scripts, tests, the reports' commit label, documents and exc
 them an input of a flow stage. "Sign-off" is the project's `signoff` command; only SIGNOFF PASS
 is signed off.
 
-**The commits after 96aaff8 change the flow (release 1.2 work, not yet released).** From commit
-865d585 on, the top is built and signed off with the tile's early and late views, with a new
-clock plan for the register files and the port registers, and an ECO that routes only the nets
-it changes; the table below is release 1.1's, the figures of this work are under State (build B,
-run records 028 to 032). A build of the present commit has not been made from a clean checkout.
+**The commits after 96aaff8 change the flow (release 1.2 work, deferred; not released).** From
+commit 865d585 on, the top is built and signed off with the tile's early and late views, with a
+new clock plan for the register files and the port registers, and an ECO that routes only the nets
+it changes; the table below is release 1.1's. Build C, a full build from an empty build folder of
+the flow of commit 1f23f8c, is SIGNOFF PASS at both levels (top setup +18.19 ps, hold +2.67 ps),
+but `make signoff` fails there at flat timing's hold (-0.16 ps at SS, -2.11 ps at FF, one path
+each; run record 034), so the present commit is not signed off; its figures are under State.
 
 | target (requirements) | limit | measured | where from | state |
 |---|---|---|---|---|
@@ -80,23 +82,25 @@ state the earliest APB access after an APB reset, the `clk` to `apb_pclk` ratio 
 leaves reset, the latency bound without stalls, and outcomes they had left out (queue capacity,
 CTRL writes without a command, access completion bounds, STATUS timing, load and drain ends).
 
-**Release 1.2 work** (this round; run records 028 to 032). The top's closure is reworked at its
-causes; every figure here is from build B, an incremental build in a clone of the flow of commit
-21bc834 with the ECO of 7904a6c (the tile of a3fd6be, rebuilt with the same figures), not from a
-clean checkout:
+**Release 1.2 work** (deferred; run records 028 to 032 and 034). The top's closure is reworked at its
+causes. Build B is an incremental build in a clone of the flow of commit 21bc834 with the ECO of
+7904a6c (the tile of a3fd6be, rebuilt with the same figures); build C is a full build from an empty
+build folder in a clone of 5928988, whose ECO stage ran with the ECO of 1f23f8c (the commits
+between them change no input of an earlier stage), followed by `make signoff` (excerpts in
+`runs/build-c/`):
 
-| figure | release 1.1 (record 025) | build B | target of this work |
-|---|---|---|---|
-| views the top is built and signed off with | tile's plain views, ECO tile derate 0.88 | tile's early and late views (`read_liberty -min/-max`), no tile derate | never kinder than flat timing |
-| hold misses before the tree stage's repair | about 1,050 endpoints (register files 453, ingress 133) | 360 (register files 1, ingress 97) | - |
-| hold buffers of the tree stage's repair | 3,420 | 1,579 | - |
-| top hold buffers, final | 6,518 | 4,683 | <= 3,000 |
-| top cells, final | 25,858 | 24,069 | <= 21,500 |
-| ECO: nets routed | 22,455 (every signal net), 39.4 min | 5,252 (changed nets only; 20,730 keep their wires), 27.6 min | changed nets only |
-| top setup at SS | +11.0 ps sign-off, +11.68 ps flat | +16.27 ps sign-off (either view set), +21.46 ps flat | >= +20 ps |
-| top hold | +8.1 ps at FF sign-off | -1.44 ps at FF sign-off, -2.24 / -3.97 ps flat at SS / FF (one grid-port input path) | >= +10 ps at SS and FF |
-| clock skew, insertion (flat, SS) | 66.09 ps, 513.54 ps | 77.98 ps, 529.69 ps | 100 ps, 595 ps |
-| sign-off verdict (top) | SIGNOFF PASS | SIGNOFF FAIL: slack (that path), clocks (slew 116 ps at TT at 9 pins) | SIGNOFF PASS |
+| figure | release 1.1 (record 025) | build B | build C (record 034) | target of this work |
+|---|---|---|---|---|
+| views the top is built and signed off with | tile's plain views, ECO tile derate 0.88 | tile's early and late views (`read_liberty -min/-max`), no tile derate | as build B | never kinder than flat timing |
+| hold misses before the tree stage's repair | about 1,050 endpoints (register files 453, ingress 133) | 360 (register files 1, ingress 97) | - | - |
+| hold buffers of the tree stage's repair | 3,420 | 1,579 | - | - |
+| top hold buffers, final | 6,518 | 4,683 | 4,514 | <= 3,000 |
+| top cells, final | 25,858 | 24,069 | 23,956 | <= 21,500 |
+| ECO: nets routed | 22,455 (every signal net), 39.4 min | 5,252 (changed nets only; 20,730 keep their wires), 27.6 min | 5,365 (20,503 keep their wires), 24.9 min | changed nets only |
+| top setup at SS | +11.0 ps sign-off, +11.68 ps flat | +16.27 ps sign-off (either view set), +21.46 ps flat | +18.19 ps sign-off (either view set), +28.48 ps flat | >= +20 ps |
+| top hold | +8.1 ps at FF sign-off | -1.44 ps at FF sign-off, -2.24 / -3.97 ps flat at SS / FF (one grid-port input path) | +2.67 ps at FF sign-off; -0.16 / -2.11 ps flat at SS / FF (a grid-port input, the scan input of `u_ingress`) | >= +10 ps at SS and FF |
+| clock skew, insertion (flat, SS) | 66.09 ps, 513.54 ps | 77.98 ps, 529.69 ps | 71.91 ps, 529.08 ps | 100 ps, 595 ps |
+| sign-off verdict (top) | SIGNOFF PASS | SIGNOFF FAIL: slack (that path), clocks (slew 116 ps at TT at 9 pins) | SIGNOFF PASS (both levels); `make signoff` fails at flat-check | SIGNOFF PASS |
 
 * **Tile views**: `make msm_tile-abstract` now writes an early and a late view per corner beside
   the plain views (clock-to-output divided by the top's 5% derates, which the top then applies
@@ -148,29 +152,35 @@ Closed in the release 1.1 round (each in `doc/implementation.rst` unless named; 
 
 Open:
 
-* **Release 1.2 is not made.** The flow of this round has been built once, incrementally (build
-  B); a clean-checkout `make release` and `make flat-views` of one committed tree are to come.
-  The commits after 21bc834 also change the tile's early and late views (the hand-off work's
-  figures and 4 ps margin, merged in ebd0a2b), so a build of the present commit rebuilds the top
-  from its placement.
+* **The present commit is not signed off: flat timing's hold.** Build C (the flow of 1f23f8c from
+  an empty build folder, run record 034) is SIGNOFF PASS at both levels, passes `make checks` and
+  both scan flushes, but flat timing across the levels reads hold -0.16 ps at SS
+  (`grid_ld_data[34]` to `u_gridport.gl_wdata[34]`) and -2.11 ps at FF (`scan_in[16]` to the
+  scan input of `u_ingress.in_data[41]`, where the port drives the register alone), so `make
+  signoff` stops at `flat-check`. The ECO keeps the input ports' nets as routed during its hold
+  repair, which cut the hold lost between its view and the extraction from 28 to 35 ps (build B)
+  to 16 to 19 ps; a port that must take a buffer on its own net still loses more than the 20 ps
+  margin plus 20 ps that its own pass adds (cause: the placement estimate of that net and of the
+  buffer's output net, not measured net by net). Next: time the ECO's new port-path nets at
+  extracted-like wire capacitance, or place the delay beside the register. Release 1.1
+  (96aaff8) remains the signed-off release.
+* **Release 1.2 is not made** (deferred): no `make release` or `make flat-views` of the present
+  flow.
 * **Hold buffers and cells above this work's targets** (at most 3,000 hold buffers and 21,500
-  cells at the top): build B has 4,683 hold buffers (6,518 before) and 24,069 cells (25,858), and fails hold at
-  two input-port paths (-8.2 ps at FF after its ECO, record 031). The ECO still adds about
-  2,600 cells: before it, hold reads -25.9 ps at FF on extracted wires, and its 20 ps margin
-  applies to every endpoint. Not yet tried: a smaller ECO margin now that the views are not
-  kinder (the 20 ps covered 8 ps of view error), clocking the free tree so that the scan paths
-  between the free and the gated tree need no buffers.
-* **Build B is not signed off**: hold -1.44 ps at FF at one grid-port input path
-  (`grid_ld_data[20]` to `u_gridport.gl_wdata[20]`), where the ECO's repairs on the placement's
-  estimate lost 28 to 35 ps against the extraction (record 031; cause not established); clock
-  slew 116 ps at TT at 9 register clock pins, where a leaf of the gated tree drives two registers
-  of `u_bank5` 80 um from its buffer and the ECO's leaf mending did not act; sign-off's setup
-  +16.27 ps (flat +21.46 ps) against +20 ps; the top's own power 115.26 mW against 114.38 mW
-  (clock network +1.21 mW, hold buffers -0.59 mW; `runs/build-b/power.txt`), which must not rise.
+  cells at the top): build C has 4,514 hold buffers (6,518 in release 1.1) and 23,956 cells
+  (25,858). The ECO still adds about 2,700 cells: before it, hold reads -11.1 ps at FF on
+  extracted wires, and its 20 ps margin applies to every endpoint. Not yet tried: a smaller ECO
+  margin now that the views are not kinder, clocking the free tree so that the scan paths between
+  the free and the gated tree need no buffers. Sign-off setup is +18.19 ps against this work's
+  +20 ps, and the top's own power 115.21 mW against release 1.1's 114.38 mW
+  (`runs/build-c/power.txt`).
+* Build B (record 031) failed sign-off on that hold loss and on a gated clock leaf with 116 ps of
+  slew that the ECO never looked at (it walked the tree through repeaters only); both ECO fixes
+  are in 9c1084e, and build C had no such leaf.
 * Sign-off's `[[macro]]` takes one Liberty file a corner: the top is signed off with the tile's
   late views, and its timing group again with the early ones (`make signoff-top`); each check's
   figure is read from the run whose view is not kinder for it (setup: late; hold: early). In
-  build B both runs read the same setup and hold figures.
+  builds B and C both runs read the same setup and hold figures.
 * The tile's pair carries a 4 ps margin (run record 028) for what its tables do not model at the
   top's nets; the top's flow pays it on every path through a tile pin once it reads that pair.
 
