@@ -108,3 +108,4 @@ msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,270ac86,2026-12-24 19:35,records/03
 surat_msm,eco,15.8,,4.1,,,115934.3,23956,270ac86,2026-12-24 19:01,records/034-build-c-signoff-pass-flat-hold.rst,"build C, ECO of 1f23f8c: one clock repeater, 2,766 new cells, 5,365 nets routed; hold lost 15.9/18.6 ps"
 surat_msm,signoff,18.2,,2.7,,0,115934.3,23956,270ac86,2026-12-24 20:03,records/034-build-c-signoff-pass-flat-hold.rst,"SIGNOFF PASS (28 checks, late views; timing group with early views passes); 231.01 mW"
 both,flat,28.5,,-2.1,,,,,270ac86,2026-12-24 20:12,records/034-build-c-signoff-pass-flat-hold.rst,"FAIL: hold -0.16 SS at u_gridport.gl_wdata[34], -2.11 FF at u_ingress.in_data[41]/SI; skew 71.91 ps, insertion 529.08 ps"
+surat_msm,eco,-14.1,,8.5,,,115934.3,,67899cf,2026-12-24 21:06,records/035-eco-hold-margin-25.rst,"hold margin 25 ps (not committed): 4,222 new cells, setup -14.1 ps at SS on extracted wires; stopped"

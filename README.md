@@ -161,7 +161,9 @@ Open:
   repair, which cut the hold lost between its view and the extraction from 28 to 35 ps (build B)
   to 16 to 19 ps; a port that must take a buffer on its own net still loses more than the 20 ps
   margin plus 20 ps that its own pass adds (cause: the placement estimate of that net and of the
-  buffer's output net, not measured net by net). Next: time the ECO's new port-path nets at
+  buffer's output net, not measured net by net). A uniform 25 ps ECO hold margin raised FF hold
+  by 4.4 ps but broke setup by 14.1 ps at SS (run record 035, not adopted). Next: time the ECO's
+  new port-path nets at
   extracted-like wire capacitance, or place the delay beside the register. Release 1.1
   (96aaff8) remains the signed-off release.
 * **Release 1.2 is not made** (deferred): no `make release` or `make flat-views` of the present
