@@ -132,13 +132,12 @@ completion does not end. ``tests/test_fourstate.py`` checks that the deposit is 
 
 The tile passes with no deposit.
 
-Power-up length of the APB reset. The interface asks for ``apb_presetn`` low at one rising
-``apb_pclk`` edge at least. From unknown registers that is not enough for ``apb_pready`` to be
-known: in idle runs of a copy of the bench edited to hold ``apb_presetn`` low at 1, 2, 3 or 4
-edges (outside the make targets), ``apb_pready`` was unknown at the first 3, 2, 1 and 0 rising
-edges after the release. With
-1 or 2 edges the first access's access phase can meet an unknown ``apb_pready``. The check holds
-it low at 4 edges.
+Power-up length of the APB reset. The interface asks for ``apb_presetn`` low at two rising
+``apb_pclk`` edges at power-up and for the first setup phase at the second edge after the release
+at the earliest. In idle runs of a copy of the bench edited to hold ``apb_presetn`` low at 1, 2,
+3 or 4 edges (outside the make targets), ``apb_pready`` was unknown at the first 3, 2, 1 and 0
+rising edges after the release. With one edge the first access's access phase can meet an unknown
+``apb_pready``, with two it cannot. The check holds it low at 4 edges.
 
 Cases that must fail
 ====================
