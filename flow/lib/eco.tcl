@@ -48,6 +48,15 @@ namespace eval msm::eco {
   # a net and its extraction, 28.2 and 35.0 ps in build B (run record 031),
   # 15.9 and 18.6 ps in the build of commit 9c1084e.
   variable port_extra_margin_ps 20
+  # Allowance (ps) by which the minimum input delays of the ports timed
+  # against port_hold_allowance_clock are lowered in every session of the
+  # eco stage (apply_port_allowance; a level's setting). Sign-off and the
+  # flat timing across the levels choose the reference register of the
+  # SDC's port budgets on their own (the register nearest the mean clock
+  # arrival, at_mean_arrival), and its early arrival differs from that of
+  # the register that the flow's SDC names.
+  variable port_hold_allowance_ps 0
+  variable port_hold_allowance_clock clk
 }
 
 proc msm::eco::note { text } {
@@ -783,6 +792,84 @@ proc msm::eco::repair_hold { hold_margin_ps } {
  margin (%s), with a margin of %.0f ps, every other net kept: worst hold %.1f ps, %d misses" \
     [llength $bare] [join [lmap n $bare { $n getName }] " "] $port_margin \
     [msm::eco::worst_hold_ps] [sta::endpoint_violation_count min]]
+}
+
+# Lower the minimum input delays of the ports timed against
+# port_hold_allowance_clock by port_hold_allowance_ps, for every repair and
+# figure of the session: each such line of the stage's SDC (5_route.sdc, the
+# port budgets with their reference pin) is given again with the lower value,
+# which replaces the minimum delay of that port, clock and reference pin.
+proc msm::eco::apply_port_allowance { } {
+  variable port_hold_allowance_ps
+  variable port_hold_allowance_clock
+  if { $port_hold_allowance_ps <= 0 } {
+    return
+  }
+  set sdc [file join $::env(RESULTS_DIR) 5_route.sdc]
+  set f [open $sdc]
+  set text [read $f]
+  close $f
+  set count 0
+  set pattern "^set_input_delay (\\S+) -clock \\\[get_clocks \\{$port_hold_allowance_clock\\}\\\] -min .*-reference_pin "
+  foreach line [split $text "\n"] {
+    if { ![regexp $pattern $line -> value] } {
+      continue
+    }
+    set lower [format "%.4f" [expr { $value - $port_hold_allowance_ps }]]
+    set command "set_input_delay $lower [string range $line [expr { [string length "set_input_delay $value"] + 1 }] end]"
+    uplevel #0 $command
+    incr count
+  }
+  if { $count == 0 } {
+    msm::error "eco: no minimum input delay against clock $port_hold_allowance_clock with a reference\
+ pin in $sdc"
+  }
+  msm::eco::note [format "ports' minimum input delays against %s lowered by %.1f ps (%d ports) in\
+ every figure and repair of this session" $port_hold_allowance_clock $port_hold_allowance_ps $count]
+}
+
+# The touch-up pass of the eco stage (flow/lib/eco_stage.tcl, second pass):
+# hold alone, on the round's routed result, extracted in a session of its own.
+# The round repairs on the placement's estimate of the nets that it changes,
+# and its detailed router also reroutes stretches of nets that it kept where
+# it mends violations near the new cells; in the build of commit 1f23f8c a
+# kept 100 um net of a port path (grid_ld_data[34] to u_gridport.gl_wdata[34])
+# came out at 13.3 fF in place of 18.7 fF, 17 ps faster at the slow corner,
+# and a port net that the repair had split was 30 ps faster than the
+# estimate had it. Endpoints under the margin on the extracted wires get the
+# round's hold repair (repair_hold) once more; the few cells that it adds are
+# legalised and their nets routed as in the round. Returns 1 if the database
+# changed, 0 if every endpoint was at the margin already.
+proc msm::eco::touch_up { hold_margin_ps } {
+  msm::eco::read_extracted
+  msm::eco::note [msm::eco::slack_line "touch-up, before (extracted)"]
+  set worst [msm::eco::worst_hold_ps]
+  if { $worst >= $hold_margin_ps - 0.5 } {
+    msm::eco::note [format "touch-up: worst hold %.1f ps, at or above the margin of %.0f ps; the\
+ database is left as it is" $worst $hold_margin_ps]
+    return 0
+  }
+  msm::eco::note [format "touch-up: hold margin %.0f ps" $hold_margin_ps]
+  remove_fillers
+  set before [msm::eco::snapshot]
+  global_route -start_incremental
+  msm::eco::use_placement_estimate
+  msm::eco::repair_hold $hold_margin_ps
+  msm::eco::note_repair_view
+  msm::eco::legalise_and_release $before
+  msm::eco::use_placement_estimate
+  msm::eco::note [msm::eco::slack_line "touch-up, after the legaliser (repair's view)"]
+  msm::eco::repair_hold $hold_margin_ps
+  msm::eco::note_repair_view
+  msm::eco::legalise_and_release $before
+  global_route -end_incremental -congestion_report_file \
+    [file join $::env(REPORTS_DIR) congestion_eco_touch.rpt]
+  msm::eco::release_changed_wires
+  msm::eco::route_detail touch
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  return 1
 }
 
 # The worst hold slack (ps) over the session's corners.

@@ -1,6 +1,8 @@
-# The eco stage's first session (flow/lib/flow.mk): the routed database's
-# wires extracted by OpenRCX with the kit's rules, written to MSM_ECO_SPEF,
-# which the ECO session (flow/lib/eco_stage.tcl) reads into its corners.
+# The session ahead of each pass of the eco stage (flow/lib/flow.mk): the
+# wires of the routed database MSM_ECO_DB (5_3_fillcell.odb for the round,
+# 5_route.odb for the touch-up) extracted by OpenRCX with the kit's rules,
+# written to MSM_ECO_SPEF, which the pass (flow/lib/eco_stage.tcl) reads into
+# its corners.
 #
 # A session of its own, since extract_parasitics drops the detailed router's
 # patches (its small fill shapes) from the session's database: an ECO session
@@ -12,7 +14,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(MSM_ECO_DB) 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(MSM_ECO_SPEF)

@@ -80,8 +80,10 @@ flow_do_floorplan_surat_msm = do-1_synth do-floorplan
 
 # The eco stage runs a level's flow/LEVEL/eco.tcl on the routed database
 # (flow/lib/eco_stage.tcl writes 5_route.odb from the route stage's
-# 5_3_fillcell.odb); a level without one has nothing to run there, and the
-# final stage reads the route stage's 5_route.odb.
+# 5_3_fillcell.odb in its first pass, the round, and mends hold on the
+# round's extracted result in its second, the touch-up); a level without one
+# has nothing to run there, and the final stage reads the route stage's
+# 5_route.odb.
 FLOW_STAGES := synth floorplan place cts route eco final
 flow_prev_floorplan = synth
 flow_prev_place     = floorplan
@@ -91,10 +93,15 @@ flow_prev_eco       = route
 flow_prev_final     = eco
 flow_has_eco = $(wildcard $(ROOT)/flow/$(1)/eco.tcl)
 flow_vars_eco = RUN_SCRIPT=$(FLOW_LIB)/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco
-flow_env_eco = MSM_RUNS=$(FLOW_RUNS)/$(1) MSM_ECO_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/5_4_eco_in.spef
-# The routed database's extraction, in a session of its own before the ECO's
+flow_env_eco = MSM_RUNS=$(FLOW_RUNS)/$(1) MSM_ECO_PASS=1 MSM_ECO_DB=5_3_fillcell.odb \
+	MSM_ECO_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/5_4_eco_in.spef
+flow_vars_eco_touch = RUN_SCRIPT=$(FLOW_LIB)/eco_stage.tcl RUN_LOG_NAME_STEM=5_4_eco_touch
+flow_env_eco_touch = MSM_RUNS=$(FLOW_RUNS)/$(1) MSM_ECO_PASS=2 MSM_ECO_DB=5_route.odb \
+	MSM_ECO_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/5_4_eco_touch.spef
+# The routed database's extraction, in a session of its own before each pass
 # (flow/lib/eco_extract.tcl).
 flow_vars_eco_extract = RUN_SCRIPT=$(FLOW_LIB)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+flow_vars_eco_touch_extract = RUN_SCRIPT=$(FLOW_LIB)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_touch_extract
 
 # After a stage: the level's own report script (flow/lib/report.tcl), if the
 # stage has one; it writes build/flow/LEVEL/report/STAGE.* and excerpts in runs/.
@@ -120,7 +127,9 @@ $(FLOW_BUILD)/$(1)/stamp/$(2).done: $(FLOW_BUILD)/$(1)/stamp/$(2).sum \
 	$(if $(filter floorplan,$(2)),cp $$(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/1_synth.sdc)
 	$(if $(filter eco,$(2)),$(if $(call flow_has_eco,$(1)),\
 	  $$(call orfs,$(1),run,$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2)) $(flow_vars_eco_extract),$(call flow_env_eco,$(1))) && \
-	  $$(call orfs,$(1),run,$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2)) $(flow_vars_eco),$(call flow_env_eco,$(1))),\
+	  $$(call orfs,$(1),run,$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2)) $(flow_vars_eco),$(call flow_env_eco,$(1))) && \
+	  $$(call orfs,$(1),run,$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2)) $(flow_vars_eco_touch_extract),$(call flow_env_eco_touch,$(1))) && \
+	  $$(call orfs,$(1),run,$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2)) $(flow_vars_eco_touch),$(call flow_env_eco_touch,$(1))),\
 	  @echo "flow: $(1) has no ECO (flow/$(1)/eco.tcl)"),\
 	  $$(call orfs,$(1),$(or $(flow_do_$(2)_$(1)),$(flow_do_$(2))),$(FLOW_VARS_$(1)) $(FLOW_VARS_$(1)_$(2))))
 	$(if $(filter $(2),$(or $(flow_report_stages_$(1)),$(flow_report_stages))),$$(call flow_report,$(1),$(2)))

@@ -52,6 +52,13 @@
 
 namespace eval surat_msm::eco {
   variable hold_margin_ps 20
+  # The touch-up pass's hold margin on the round's extracted result
+  # (msm::eco::touch_up), with the ports' allowance in force: room for the
+  # touch-up's own loss on the nets that it changes (the round lost up to
+  # 18.6 ps between its repair's view and the extraction in the build of
+  # commit 1f23f8c, over 2,766 new cells) and for the flow's extraction
+  # against sign-off's.
+  variable touch_margin_ps 15
   # Signal slew margin of repair_design, per cent of the limit (see above).
   variable slew_margin_pct 25
   variable cap_margin_pct 10
@@ -129,6 +136,19 @@ proc surat_msm::eco::balance_tiles { } {
 # estimate's excess on a long port net into delay that the routed top lacks.
 set ::msm::eco::keep_port_nets 1
 
+# The ports' allowance for the reference register of the port budgets
+# (msm::eco::apply_port_allowance). In the build of commit 1f23f8c, before
+# its ECO, the flow's SDC named u_bank4.a1_addr[2] (early arrival 428.6 ps at
+# the slow corner, 277.1 ps at the fast one); sign-off chose
+# u_passctl.st_busy at the slow corner (423.4 ps) and the flat timing across
+# the levels u_bank1.a2_data[8] there (418.3 ps) and a register of u_tile3 at
+# the fast corner (271.3 ps): up to 10.3 ps earlier, so that the flat timing
+# read the hold of port paths up to 10.3 ps below the top's ECO (-0.16 ps at
+# grid_ld_data[34] to u_gridport.gl_wdata[34], -2.11 ps at scan_in[16] to
+# u_ingress.in_data[41]). 12 ps covers that.
+set ::msm::eco::port_hold_allowance_ps 12
+set ::msm::eco::port_hold_allowance_clock clk
+
 # The level's edits ahead of the repairs: the tiles' clock pins, then long
 # clock wires (msm::eco::repeat_long_clock_wires) at repair_design's slew
 # target, 75% of the 320 ps limit, with a BUFx12f (the clock plan's feed
@@ -163,4 +183,11 @@ proc surat_msm::eco { } {
   msm::eco::note "tile instances: $pairs Liberty cells msm_tile (an early and a late view a corner)"
   set ::msm::eco::pre_repair_edits surat_msm::eco::pre_repair_edits
   msm::eco::round 1 $hold_margin_ps $slew_margin_pct $cap_margin_pct $clock_slew_ps
+}
+
+# The touch-up pass (flow/lib/eco_stage.tcl, second pass): hold alone on the
+# round's extracted result.
+proc surat_msm::eco_touch_up { } {
+  variable eco::touch_margin_ps
+  return [msm::eco::touch_up $touch_margin_ps]
 }
