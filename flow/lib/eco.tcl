@@ -828,26 +828,49 @@ proc msm::eco::apply_port_allowance { } {
  every figure and repair of this session" $port_hold_allowance_clock $port_hold_allowance_ps $count]
 }
 
-# The touch-up pass of the eco stage (flow/lib/eco_stage.tcl, second pass):
-# hold alone, on the round's routed result, extracted in a session of its own.
-# The round repairs on the placement's estimate of the nets that it changes,
-# and its detailed router also reroutes stretches of nets that it kept where
-# it mends violations near the new cells; in the build of commit 1f23f8c a
-# kept 100 um net of a port path (grid_ld_data[34] to u_gridport.gl_wdata[34])
-# came out at 13.3 fF in place of 18.7 fF, 17 ps faster at the slow corner,
-# and a port net that the repair had split was 30 ps faster than the
-# estimate had it. Endpoints under the margin on the extracted wires get the
-# round's hold repair (repair_hold) once more; the few cells that it adds are
-# legalised and their nets routed as in the round. Returns 1 if the database
-# changed, 0 if every endpoint was at the margin already.
-proc msm::eco::touch_up { hold_margin_ps } {
+# The touch-up pass of the eco stage (flow/lib/eco_stage.tcl, second pass),
+# on the round's routed result, extracted in a session of its own. The round
+# repairs on the placement's estimate of the nets that it changes, and its
+# detailed router also reroutes stretches of nets that it kept where it mends
+# violations near the new cells. In the build of commit 1f23f8c a kept 100 um
+# net of a port path (grid_ld_data[34] to u_gridport.gl_wdata[34]) came out
+# at 13.3 fF in place of 18.7 fF, 17 ps faster at the slow corner; in the
+# build of commit ab580d5 a 110 um net that repair_design had made on the
+# port path grid_dr_ready to u_gridport.gd_sel[2] came out with 54 ps of wire
+# delay (24.9 fF) where build C's had 30 ps (27.3 fF), and setup at the slow
+# corner fell from +35.9 ps on the repair's view to -13.5 ps.
+#   1. setup at setup_scene under setup_margin_ps: cells of the worst path
+#      move to a faster threshold voltage of the same layout
+#      (speed_up_setup); their nets keep their wires and extraction, so the
+#      figures after it are those of the extracted wires;
+#   2. hold under hold_margin_ps: the round's hold repair (repair_hold) once
+#      more; the few cells that it adds are legalised and their nets routed
+#      as in the round.
+# Returns 1 if the database changed, 0 if every endpoint was at its margins.
+proc msm::eco::touch_up { hold_margin_ps setup_scene setup_margin_ps } {
   msm::eco::read_extracted
   msm::eco::note [msm::eco::slack_line "touch-up, before (extracted)"]
+  set changed 0
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $setup_scene max]]
+  if { $setup < $setup_margin_ps - 0.05 } {
+    set swaps [msm::eco::speed_up_setup $setup_scene $setup_margin_ps 200]
+    msm::eco::note [format "touch-up: setup %.1f ps at %s under the margin of %.0f ps: %d cells\
+ to a faster threshold voltage; %s" $setup $setup_scene $setup_margin_ps $swaps \
+      [msm::eco::slack_line "now (extracted)"]]
+    if { $swaps > 0 } {
+      set changed 1
+    }
+  }
   set worst [msm::eco::worst_hold_ps]
   if { $worst >= $hold_margin_ps - 0.5 } {
-    msm::eco::note [format "touch-up: worst hold %.1f ps, at or above the margin of %.0f ps; the\
- database is left as it is" $worst $hold_margin_ps]
-    return 0
+    msm::eco::note [format "touch-up: worst hold %.1f ps, at or above the margin of %.0f ps; no\
+ cell added" $worst $hold_margin_ps]
+    if { $changed } {
+      # The repair's view is the extraction: the threshold swaps keep every
+      # net's wires.
+      msm::eco::note_repair_view
+    }
+    return $changed
   }
   msm::eco::note [format "touch-up: hold margin %.0f ps" $hold_margin_ps]
   remove_fillers
@@ -870,6 +893,98 @@ proc msm::eco::touch_up { hold_margin_ps } {
   global_connect
   check_placement
   return 1
+}
+
+# Setup by threshold voltage alone, on the wires that the session holds (the
+# extraction): while the worst setup slack at the scene is under margin_ps,
+# the cell of the worst path with the largest delay that has a faster
+# threshold voltage twin of the same layout (faster_vt) takes it, one cell at
+# a time, up to max_swaps cells. The twin has the same outline and pin shapes,
+# so the cell stays where it is and its nets keep their wires; no estimate
+# enters the figures. Returns the number of cells swapped.
+proc msm::eco::speed_up_setup { scene margin_ps max_swaps } {
+  set swapped [dict create]
+  while { [dict size $swapped] < $max_swaps } {
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    if { $worst >= $margin_ps } {
+      break
+    }
+    set ends [find_timing_paths -path_delay max -corner $scene -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack]
+    if { [llength $ends] == 0 } {
+      msm::error "eco: no setup path at $scene with a slack of $worst ps"
+    }
+    set best ""
+    set best_delay -1.0
+    set prev ""
+    foreach point [get_property [lindex $ends 0] points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if { $prev != "" && [get_property $pin direction] == "output" \
+        && ![catch { get_cells -of_objects $pin } cell] && [llength $cell] == 1 } {
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
+        set delay [expr { $arrival - $prev }]
+        if { ![dict exists $swapped $name] && $delay > $best_delay } {
+          set twin [msm::eco::faster_vt [$inst getMaster]]
+          if { $twin != "" } {
+            set best $inst
+            set best_twin $twin
+            set best_delay $delay
+          }
+        }
+      }
+      set prev $arrival
+    }
+    if { $best == "" } {
+      msm::eco::note [format "setup %.1f ps at %s: no cell of the worst path has a faster\
+ threshold voltage left" $worst $scene]
+      break
+    }
+    set from [[$best getMaster] getName]
+    $best swapMaster $best_twin
+    dict set swapped [$best getName] 1
+    msm::eco::note [format "setup %.1f ps at %s: %s %s -> %s (%.1f ps on the worst path)" \
+      $worst $scene [$best getName] $from [$best_twin getName] $best_delay]
+  }
+  return [dict size $swapped]
+}
+
+# The faster threshold voltage twin of a master (ASAP7: R to L, L to SL) that
+# the flow may use and whose outline and pin shapes equal the master's, or "".
+proc msm::eco::faster_vt { master } {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if { ![string match "*$from" $name] } {
+      continue
+    }
+    set twin_name "[string range $name 0 end-[string length $from]]$to"
+    set twin [[ord::get_db] findMaster $twin_name]
+    if { $twin == "NULL" || [msm::eco::dont_use $twin_name] \
+      || [msm::eco::pin_shapes $master] != [msm::eco::pin_shapes $twin] } {
+      return ""
+    }
+    return $twin
+  }
+  return ""
+}
+
+# A master's outline and the shapes of its terminals, as one list.
+proc msm::eco::pin_shapes { master } {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [$master getMTerms]] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set layer_name [expr { $layer == "NULL" ? "via" : [$layer getName] }]
+        lappend boxes [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [$mterm getName] [lsort $boxes]
+  }
+  return $shapes
 }
 
 # The worst hold slack (ps) over the session's corners.

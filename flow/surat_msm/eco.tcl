@@ -53,7 +53,8 @@
 namespace eval surat_msm::eco {
   variable hold_margin_ps 20
   # The touch-up pass's hold margin on the round's extracted result
-  # (msm::eco::touch_up), with the ports' allowance in force: room for the
+  # (msm::eco::touch_up, whose setup margin is the round's), with the ports'
+  # allowance in force: room for the
   # touch-up's own loss on the nets that it changes (the round lost up to
   # 18.6 ps between its repair's view and the extraction in the build of
   # commit 1f23f8c, over 2,766 new cells) and for the flow's extraction
@@ -185,9 +186,10 @@ proc surat_msm::eco { } {
   msm::eco::round 1 $hold_margin_ps $slew_margin_pct $cap_margin_pct $clock_slew_ps
 }
 
-# The touch-up pass (flow/lib/eco_stage.tcl, second pass): hold alone on the
-# round's extracted result.
+# The touch-up pass (flow/lib/eco_stage.tcl, second pass) on the round's
+# extracted result: setup at the slow corner to the round's setup margin by
+# threshold voltage, then hold.
 proc surat_msm::eco_touch_up { } {
   variable eco::touch_margin_ps
-  return [msm::eco::touch_up $touch_margin_ps]
+  return [msm::eco::touch_up $touch_margin_ps slow $::msm::eco::setup_margin_ps]
 }
