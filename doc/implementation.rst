@@ -130,9 +130,43 @@ The stage reads ``5_3_fillcell.odb`` (the route stage's last database, which it 
 and writes ``5_route.odb``, so a rerun starts from the routed database again. Its excerpt, with
 the slacks before and after, is ``runs/LEVEL/eco.txt``.
 
+The round's result is not what its repair saw. The repair times the nets that it changes on the
+placement's estimate, and the detailed router also reroutes stretches of nets that the round kept
+where it mends violations near the new cells. Three cases, read on the top's databases
+(OpenRCX extraction, run record 036): a kept 100 um net of the port path ``grid_ld_data[34]`` to
+``u_gridport.gl_wdata[34]`` came out of build C's round at 13.3 fF in place of 18.7 fF, 17 ps
+faster at SS; on the routed database before the ECO the placement's estimate rated the path
+``scan_in[16]`` to ``u_ingress.in_data[41]`` 30 ps slower than its extraction (hold +23.8 against
+-6.1 ps at SS); and in build D's round a 110 um net that ``repair_design`` had made on the port
+path ``grid_dr_ready`` to ``u_gridport.gd_sel[2]`` came out with 54 ps of wire delay where build
+C's had 30 ps, so that setup at SS fell from +35.9 ps on the repair's view to -13.5 ps. The stage
+therefore has a second pass, the touch-up (``msm::eco::touch_up``, in sessions of its own): the
+round's ``5_route.odb`` is extracted again and read, and
+
+#. where setup at SS is under the round's setup margin, cells of the worst path move, one at a
+   time and the slowest first, to their faster threshold-voltage twin of the same layout (the
+   ASAP7 L and SL cells have the same outline and pin shapes, which the procedure compares):
+   the cells stay where they are and every net keeps its wires, so the figures after it are those
+   of the extraction, with no estimate (a fresh session on the same extraction read the same
+   slack to 0.01 ps, run record 036);
+#. where hold is under the touch-up margin (15 ps at the top), the round's hold repair runs once
+   more, and its few new cells are legalised and their nets routed as in the round;
+#. the database is written and extracted again for the excerpt.
+
+Ports' allowance. Sign-off and the flat timing across the levels choose the reference register of
+the SDC's port budgets themselves (``at_mean_arrival``: the register nearest the mean clock
+arrival in their own timing); the flow's SDC keeps the one chosen when the tree was built. In
+build C, before the ECO, the flow's register ``u_bank4.a1_addr[2]`` had its early clock arrival at
+428.6 ps at SS and 277.1 ps at FF; sign-off's at SS (``u_passctl.st_busy``) 423.4 ps, and flat
+timing's 418.3 ps at SS and 271.3 ps at FF. Flat timing therefore read the hold of port paths up
+to 10.3 ps below the top's ECO, and its two misses were port paths. Both passes of the top's ECO
+lower the minimum input delays of the ``clk`` ports by 12 ps
+(``msm::eco::apply_port_allowance``); every figure of the ECO's excerpt includes that.
+
 Only the top has an ECO (``flow/surat_msm/eco.tcl``): 20 ps of hold margin, 25 ps of setup
 margin, 25% of slew and 10% of capacitance margin, and a clock leaf bound of 55 ps at the slow
-corner. The tile passes sign-off without one.
+corner in the round; 15 ps of hold margin and the round's setup margin in the touch-up; 12 ps of
+ports' allowance in both. The tile passes sign-off without one.
 
 Until commit 865d585 the top's ECO session gave the eight tile instances an early cell-delay
 derate of 0.88 in place of the SDC's 0.95: the tile's plain views gave the tiles' outputs an
