@@ -109,3 +109,5 @@ surat_msm,eco,15.8,,4.1,,,115934.3,23956,270ac86,2026-12-24 19:01,records/034-bu
 surat_msm,signoff,18.2,,2.7,,0,115934.3,23956,270ac86,2026-12-24 20:03,records/034-build-c-signoff-pass-flat-hold.rst,"SIGNOFF PASS (28 checks, late views; timing group with early views passes); 231.01 mW"
 both,flat,28.5,,-2.1,,,,,270ac86,2026-12-24 20:12,records/034-build-c-signoff-pass-flat-hold.rst,"FAIL: hold -0.16 SS at u_gridport.gl_wdata[34], -2.11 FF at u_ingress.in_data[41]/SI; skew 71.91 ps, insertion 529.08 ps"
 surat_msm,eco,-14.1,,8.5,,,115934.3,,67899cf,2026-12-24 21:06,records/035-eco-hold-margin-25.rst,"hold margin 25 ps (not committed): 4,222 new cells, setup -14.1 ps at SS on extracted wires; stopped"
+surat_msm,eco,-10.3,,13.7,,,115934.3,24174,c3ffe50,2026-12-24 23:06,records/036-build-d-eco-touch-up.rst,"build D, ECO of ab580d5: round 2,973 new cells, setup -13.5 ps on the round's extraction; touch-up 11 cells, hold +15.3/+13.7 ps (ports' allowance in)"
+both,flat,-0.4,,10.6,,,,,c3ffe50,2026-12-24 23:30,records/036-build-d-eco-touch-up.rst,"FAIL: setup -0.44 ps SS at u_gridport.gd_sel[2]; hold +16.10 SS, +10.60 FF (record 034: -0.16, -2.11)"

@@ -95,4 +95,5 @@ Records
 033    Bench with the APB wait check around an APB reset: nine runs at every lane count pass
 034    Build C: both levels SIGNOFF PASS with the port-net and clock-wire ECO; flat hold -2.11 ps
 035    ECO with a 25 ps hold margin on build C: hold +8.5 ps, setup -14.1 ps
+036    Build D: the ECO's touch-up pass and ports' allowance close flat hold; setup -10.3 ps
 =====  ==========================================================================================
