@@ -23,18 +23,18 @@ surat_msm,bench_interp_interval,16
 surat_msm,bench_interp_latency,42
 surat_msm,bench_lanes,3
 surat_msm,bench_random_stall_pct,25.3
-surat_msm,cell_area_um2,3285.3
+surat_msm,cell_area_um2,3192.6
 surat_msm,core_area_um2,114438
 surat_msm,die_area_um2,115934
 surat_msm,excepted_endpoints,732
 surat_msm,exceptions,14
-surat_msm,hold_slack_ns,0.008073
+surat_msm,hold_slack_ns,0.016585
 surat_msm,interp_interval_over_plan,0
 surat_msm,interp_latency_over_interval,26
 surat_msm,max_delays_ns,10.943
 surat_msm,period_ns,0.943
-surat_msm,power_mw,230.184
-surat_msm,setup_slack_ns,0.011049
+surat_msm,power_mw,231.085
+surat_msm,setup_slack_ns,0.018447
 surat_msm,synth_cells,16562
 surat_msm,timed_endpoints,17794
-surat_msm,wire_length_um,471372
+surat_msm,wire_length_um,479930
