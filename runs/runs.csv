@@ -111,3 +111,7 @@ both,flat,28.5,,-2.1,,,,,270ac86,2026-12-24 20:12,records/034-build-c-signoff-pa
 surat_msm,eco,-14.1,,8.5,,,115934.3,,67899cf,2026-12-24 21:06,records/035-eco-hold-margin-25.rst,"hold margin 25 ps (not committed): 4,222 new cells, setup -14.1 ps at SS on extracted wires; stopped"
 surat_msm,eco,-10.3,,13.7,,,115934.3,24174,c3ffe50,2026-12-24 23:06,records/036-build-d-eco-touch-up.rst,"build D, ECO of ab580d5: round 2,973 new cells, setup -13.5 ps on the round's extraction; touch-up 11 cells, hold +15.3/+13.7 ps (ports' allowance in)"
 both,flat,-0.4,,10.6,,,,,c3ffe50,2026-12-24 23:30,records/036-build-d-eco-touch-up.rst,"FAIL: setup -0.44 ps SS at u_gridport.gd_sel[2]; hold +16.10 SS, +10.60 FF (record 034: -0.16, -2.11)"
+surat_msm,eco,15.8,,13.7,,,115934.3,24174,6f35672,2026-12-24 23:42,records/037-build-e-make-signoff-pass.rst,"build E, ECO of 1927af5: round as build D's; touch-up 18 threshold swaps (setup -13.5 to +12.6 ps) and 11 hold cells"
+msm_tile,signoff,105.2,,10.6,,0,7700.1,31821,6f35672,2026-12-25 00:01,records/037-build-e-make-signoff-pass.rst,"build E's tile (build C's): SIGNOFF PASS (26 checks)"
+surat_msm,signoff,18.4,,15.9,,0,115934.3,24174,6f35672,2026-12-25 00:23,records/037-build-e-make-signoff-pass.rst,"SIGNOFF PASS (28 checks, late views: hold +16.59 ps; early views' timing group: hold +15.92 ps); 231.09 mW"
+both,flat,25.6,,10.6,,,,,6f35672,2026-12-25 00:38,records/037-build-e-make-signoff-pass.rst,"PASS: hold +16.10 SS, +10.60 FF; skew 71.80 ps, insertion 528.87 ps; make signoff: all items passed"

@@ -96,4 +96,5 @@ Records
 034    Build C: both levels SIGNOFF PASS with the port-net and clock-wire ECO; flat hold -2.11 ps
 035    ECO with a 25 ps hold margin on build C: hold +8.5 ps, setup -14.1 ps
 036    Build D: the ECO's touch-up pass and ports' allowance close flat hold; setup -10.3 ps
+037    Build E: make signoff of 1927af5 passes; top setup +18.45 ps, hold +15.92 ps
 =====  ==========================================================================================
