@@ -18,9 +18,11 @@ is built and signed off with the tile's early and late views, its clock tree fol
 for the register files and the port registers, and its ECO routes only the nets it changes
 (Surat-MSM implementation notes; run records 029 to 031 and 034). The full build of the flow of
 commit 1f23f8c (build C, run record 034) is SIGNOFF PASS at both levels but fails flat timing's
-hold by 2.11 ps at FF, so ``make signoff`` does not pass on it. Release 1.2 is to be the result of
-``make release`` and ``make flat-views`` from a clean checkout of one committed tree, with every
-item passing.
+hold by 2.11 ps at FF. With the ECO's touch-up pass and ports' allowance of commit 1927af5,
+``make signoff`` passes every item on build C's routed databases (build E, run record 037); no
+``make release`` or ``make handoff`` has run on it, and no build of it from an empty build folder.
+Release 1.2 is to be the result of ``make release`` and ``make flat-views`` from a clean checkout
+of one committed tree, with every item passing.
 
 Building release 1.1 again
 --------------------------

@@ -10,53 +10,50 @@ hardened in ASAP7 at 943 ps (SS, 0.63 V, 100 C) as eight identical tiles (`msm_t
 
 ![top level after the final stage](runs/surat_msm/final.png)
 
-*Top level, 416.88 x 278.10 um, after the final stage of the clean-checkout `make signoff` of
-commit c49160a (the same picture as that of 89a2cc2's run): tiles in two rows of four (lower R0,
-upper MX), the spine with the 16 register-file macros beside their tiles, the queue RAM in the
-west column, the keep-out (green) at (0.6 W, 0.4 H).*
+*Top level, 416.88 x 278.10 um, after the final stage of build E (`make signoff` of commit
+1927af5, run record 037): tiles in two rows of four (lower R0, upper MX), the spine with the 16
+register-file macros beside their tiles, the queue RAM in the west column, the keep-out (green) at
+(0.6 W, 0.4 H).*
 
 ## Targets and measured results
 
-**Both levels are SIGNOFF PASS, and the project's own flat timing, physical checks, scan flushes
-and four-state simulation pass.** Every figure below comes from one `make signoff` of commit
-c49160a in a clean clone with an empty build folder, 8 threads, on 2026-12-23 (9630 s; run record
-025), which ended `signoff: all items passed`; its excerpts under `runs/` are committed as that
-run wrote them (commit 7fda1bf). The build repeated that of commit 89a2cc2 (record 023) figure for
-figure. On the same build `signoff run --release` gives SIGNOFF PASS at both levels and `make
-handoff` builds every view of both levels with all its checks passing: **release 1.1 is commit
-96aaff8** (`doc/release.rst`, run records 026 and 027). The commits after c49160a change only
-the hand-off views' scripts, tests, the reports' commit label, documents and excerpts, none of
-them an input of a flow stage. "Sign-off" is the project's `signoff` command; only SIGNOFF PASS
-is signed off.
+**The flow of commit 1927af5 is signed off: `make signoff` printed `signoff: all items passed
+in 2624 s`** (build E, 2026-12-25, 14 threads; run record 037): both levels SIGNOFF PASS, and the
+project's own flat timing, physical checks, scan flushes and four-state simulation pass. Every
+figure below comes from that run, whose excerpts under `runs/` are committed as it wrote them
+(commit 6f35672). Build E ran the top's eco and final stages of 1927af5 and the whole sign-off;
+every earlier stage of both levels is build C's (record 034: a build of commit 5928988 from an
+empty build folder), whose inputs the content-hashed stage stamps found equal to 1927af5's. No
+build of 1927af5 from an empty build folder has run. The commits after 1927af5 change only
+excerpts, run records and documents. "Sign-off" is the project's `signoff` command; only SIGNOFF
+PASS is signed off.
 
-**The commits after 96aaff8 change the flow (release 1.2 work, deferred; not released).** From
-commit 865d585 on, the top is built and signed off with the tile's early and late views, with a
-new clock plan for the register files and the port registers, and an ECO that routes only the nets
-it changes; the table below is release 1.1's. Build C, a full build from an empty build folder of
-the flow of commit 1f23f8c, is SIGNOFF PASS at both levels (top setup +18.19 ps, hold +2.67 ps),
-but `make signoff` fails there at flat timing's hold (-0.16 ps at SS, -2.11 ps at FF, one path
-each; run record 034), so the present commit is not signed off; its figures are under State.
+**Release 1.1 (commit 96aaff8) remains the latest release** (`doc/release.rst`, run records 025
+to 027: `signoff run --release` SIGNOFF PASS at both levels and every hand-off view built and
+checked). Release 1.2 (the flow from commit 865d585 on: the tile's early and late views, a clock
+plan for the register files and the port registers, an ECO that routes only the nets it changes,
+with a touch-up pass) is deferred: no `make release` or `make handoff` has run on build E.
 
 | target (requirements) | limit | measured | where from | state |
 |---|---|---|---|---|
 | core clock 943 ps, setup at SS, tile | slack >= 0 | +105.2 ps | tile sign-off, `runs/msm_tile/signoff.txt` | met |
-| core clock 943 ps, setup, top | slack >= 0 | sign-off +11.0 ps (SS); flat across both levels +11.68 ps (SS) | `runs/surat_msm/signoff.txt`, `runs/flat/summary.txt` | met |
-| hold | slack >= 0 | tile +10.6 ps; top +8.1 ps (sign-off, all corners); flat +11.02 ps at SS, +8.07 ps at FF | same files | met |
-| scan shift (100 MHz) | slack >= 0 | flat setup +762.0 ps, hold +8.07 ps | `runs/flat/summary.txt` | met |
-| clock skew, top and tiles | 100 ps | 66.09 ps at SS over 23,536 flip-flops (46.68 ps at FF) | `runs/flat/summary.txt` | met |
-| insertion delay | 595 ps | 513.54 ps at SS (336.42 ps at FF) | `runs/flat/summary.txt` | met |
-| port skew | 47.15 ps | top 22.7 ps, tile 15.7 ps (sign-off `clocks`) | `runs/signoff.csv` figures of both runs | met |
-| clock slew | 60 ps | top 39.6 ps, tile 20.5 ps | sign-off `clocks` | met |
+| core clock 943 ps, setup, top | slack >= 0 | sign-off +18.45 ps (SS, either view set of the tile); flat across both levels +25.64 ps (SS) | `runs/surat_msm/signoff.txt`, `runs/surat_msm/signoff_early.txt`, `runs/flat/summary.txt` | met |
+| hold | slack >= 0 | tile +10.6 ps; top +15.92 ps with the tile's early views, +16.59 ps with its late views (sign-off, all corners); flat +16.10 ps at SS, +10.60 ps at FF | same files | met |
+| scan shift (100 MHz) | slack >= 0 | flat setup +742.51 ps, hold +10.60 ps | `runs/flat/summary.txt` | met |
+| clock skew, top and tiles | 100 ps | 71.80 ps at SS over 23,536 flip-flops (56.56 ps at FF) | `runs/flat/summary.txt` | met |
+| insertion delay | 595 ps | 528.87 ps at SS (343.73 ps at FF) | `runs/flat/summary.txt` | met |
+| port skew | 47.15 ps | top 36.2 ps (SS), tile 15.7 ps (FF) (sign-off `clocks`) | `build/signoff/LEVEL/report.json` of run record 037 (not committed) | met |
+| clock slew | 60 ps | top 46.5 ps, tile 20.5 ps (TT) | sign-off `clocks` | met |
 | signal slew | Liberty, 320 ps | sign-off `electrical` passes at both levels | sign-off runs | met |
-| static IR drop | tile 0.6%, top 1.4% | tile 0.425% (2.98 mV); top 0.892% VDD (6.24 mV), 0.698% VSS (4.88 mV) | sign-off `ir` | met |
+| static IR drop | tile 0.6%, top 1.4% | tile 0.425% (2.98 mV); top 0.892% VDD (6.24 mV), 0.697% VSS (4.88 mV) | sign-off `ir` | met |
 | die area (goal at RTL freeze) | tile 7,701 um2, top 116,000 um2 | 7,700.1 and 115,934 um2 | sign-off `goals` | met |
-| power (workload, TT) | - | tile 11.98 mW; top 230.18 mW with eight tiles; the top's own cells by class in `runs/surat_msm/power.txt` | `runs/signoff.csv` | recorded |
+| power (workload, TT) | - | tile 11.98 mW; top 231.09 mW with eight tiles, 115.28 mW of its own (by class in `runs/surat_msm/power.txt`) | `runs/signoff.csv` | recorded |
 | tile utilization | 60% | 59.47% | `runs/checks/summary.txt` | met |
 | channels between tiles | <= 12 um | 11.61 um, no macro in a channel | `runs/checks/summary.txt` | met |
 | keep-out | no cell or shape M1-M7, M8/M9 straps across | 0 cells, 0 shapes, 8 straps each on M8 and M9 (DEF and GDS) | `runs/checks/summary.txt` | met |
-| SLVT share | <= 32% of cells | tile 1.24%, top 3.81% | `runs/checks/summary.txt` | met |
+| SLVT share | <= 32% of cells | tile 1.24%, top 4.26% | `runs/checks/summary.txt` | met |
 | layers | tile M1-M6, top M1-M7, M8/M9 power | sign-off `routing` passes at both levels | sign-off runs | met |
-| cells | tile 24,000 planned (ceiling 48,000); top 16,000 (32,000) | tile 28,880 synthesised, 31,821 final; top 16,562 synthesised, 25,858 final | `runs/signoff.csv`, `runs/summary.txt` | within ceilings |
+| cells | tile 24,000 planned (ceiling 48,000); top 16,000 (32,000) | tile 28,880 synthesised, 31,821 final; top 16,562 synthesised, 24,174 final | `runs/signoff.csv`, `runs/summary.txt` | within ceilings |
 | lanes | 3 to 6 | 3 | bench `workload` | chosen from cell count |
 | anterpolation interval | 8 cycles | 8 | bench `workload` | met |
 | interpolation interval | ceil(48/LANES) = 16 | 16 | bench `workload` | met |
@@ -82,25 +79,26 @@ state the earliest APB access after an APB reset, the `clk` to `apb_pclk` ratio 
 leaves reset, the latency bound without stalls, and outcomes they had left out (queue capacity,
 CTRL writes without a command, access completion bounds, STATUS timing, load and drain ends).
 
-**Release 1.2 work** (deferred; run records 028 to 032 and 034). The top's closure is reworked at its
-causes. Build B is an incremental build in a clone of the flow of commit 21bc834 with the ECO of
-7904a6c (the tile of a3fd6be, rebuilt with the same figures); build C is a full build from an empty
-build folder in a clone of 5928988, whose ECO stage ran with the ECO of 1f23f8c (the commits
-between them change no input of an earlier stage), followed by `make signoff` (excerpts in
-`runs/build-c/`):
+**Release 1.2 work** (deferred; run records 028 to 032, 034, 036 and 037). The top's closure is
+reworked at its causes. Build B is an incremental build in a clone of the flow of commit 21bc834
+with the ECO of 7904a6c (the tile of a3fd6be, rebuilt with the same figures); build C is a full
+build from an empty build folder in a clone of 5928988, whose ECO stage ran with the ECO of
+1f23f8c (the commits between them change no input of an earlier stage), followed by `make
+signoff` (excerpts in `runs/build-c/`); build E is build C's routed databases with the eco stage
+of 1927af5 (touch-up pass, ports' allowance) and `make signoff` (excerpts in `runs/`):
 
-| figure | release 1.1 (record 025) | build B | build C (record 034) | target of this work |
-|---|---|---|---|---|
-| views the top is built and signed off with | tile's plain views, ECO tile derate 0.88 | tile's early and late views (`read_liberty -min/-max`), no tile derate | as build B | never kinder than flat timing |
-| hold misses before the tree stage's repair | about 1,050 endpoints (register files 453, ingress 133) | 360 (register files 1, ingress 97) | - | - |
-| hold buffers of the tree stage's repair | 3,420 | 1,579 | - | - |
-| top hold buffers, final | 6,518 | 4,683 | 4,514 | <= 3,000 |
-| top cells, final | 25,858 | 24,069 | 23,956 | <= 21,500 |
-| ECO: nets routed | 22,455 (every signal net), 39.4 min | 5,252 (changed nets only; 20,730 keep their wires), 27.6 min | 5,365 (20,503 keep their wires), 24.9 min | changed nets only |
-| top setup at SS | +11.0 ps sign-off, +11.68 ps flat | +16.27 ps sign-off (either view set), +21.46 ps flat | +18.19 ps sign-off (either view set), +28.48 ps flat | >= +20 ps |
-| top hold | +8.1 ps at FF sign-off | -1.44 ps at FF sign-off, -2.24 / -3.97 ps flat at SS / FF (one grid-port input path) | +2.67 ps at FF sign-off; -0.16 / -2.11 ps flat at SS / FF (a grid-port input, the scan input of `u_ingress`) | >= +10 ps at SS and FF |
-| clock skew, insertion (flat, SS) | 66.09 ps, 513.54 ps | 77.98 ps, 529.69 ps | 71.91 ps, 529.08 ps | 100 ps, 595 ps |
-| sign-off verdict (top) | SIGNOFF PASS | SIGNOFF FAIL: slack (that path), clocks (slew 116 ps at TT at 9 pins) | SIGNOFF PASS (both levels); `make signoff` fails at flat-check | SIGNOFF PASS |
+| figure | release 1.1 (record 025) | build B | build C (record 034) | build E (record 037) | target of this work |
+|---|---|---|---|---|---|
+| views the top is built and signed off with | tile's plain views, ECO tile derate 0.88 | tile's early and late views (`read_liberty -min/-max`), no tile derate | as build B | as build B | never kinder than flat timing |
+| hold misses before the tree stage's repair | about 1,050 endpoints (register files 453, ingress 133) | 360 (register files 1, ingress 97) | - | as build C | - |
+| hold buffers of the tree stage's repair | 3,420 | 1,579 | - | as build C | - |
+| top hold buffers, final | 6,518 | 4,683 | 4,514 | 4,732 | <= 3,000 |
+| top cells, final | 25,858 | 24,069 | 23,956 | 24,174 | <= 21,500 |
+| ECO: nets routed | 22,455 (every signal net), 39.4 min | 5,252 (changed nets only; 20,730 keep their wires), 27.6 min | 5,365 (20,503 keep their wires), 24.9 min | round 5,730 (20,344 keep their wires), 27.9 min; touch-up 18 (26,094 keep theirs) and 18 threshold swaps, 25.6 min | changed nets only |
+| top setup at SS | +11.0 ps sign-off, +11.68 ps flat | +16.27 ps sign-off (either view set), +21.46 ps flat | +18.19 ps sign-off (either view set), +28.48 ps flat | +18.45 ps sign-off (either view set), +25.64 ps flat | >= +20 ps |
+| top hold | +8.1 ps at FF sign-off | -1.44 ps at FF sign-off, -2.24 / -3.97 ps flat at SS / FF (one grid-port input path) | +2.67 ps at FF sign-off; -0.16 / -2.11 ps flat at SS / FF (a grid-port input, the scan input of `u_ingress`) | +15.92 ps sign-off (early views), +16.10 / +10.60 ps flat at SS / FF | >= +10 ps at SS and FF |
+| clock skew, insertion (flat, SS) | 66.09 ps, 513.54 ps | 77.98 ps, 529.69 ps | 71.91 ps, 529.08 ps | 71.80 ps, 528.87 ps | 100 ps, 595 ps |
+| sign-off verdict (top) | SIGNOFF PASS | SIGNOFF FAIL: slack (that path), clocks (slew 116 ps at TT at 9 pins) | SIGNOFF PASS (both levels); `make signoff` fails at flat-check | SIGNOFF PASS (both levels); `make signoff`: all items passed | SIGNOFF PASS |
 
 * **Tile views**: `make msm_tile-abstract` now writes an early and a late view per corner beside
   the plain views (clock-to-output divided by the top's 5% derates, which the top then applies
@@ -152,30 +150,27 @@ Closed in the release 1.1 round (each in `doc/implementation.rst` unless named; 
 
 Open:
 
-* **The present commit is not signed off: flat timing's hold.** Build C (the flow of 1f23f8c from
-  an empty build folder, run record 034) is SIGNOFF PASS at both levels, passes `make checks` and
-  both scan flushes, but flat timing across the levels reads hold -0.16 ps at SS
-  (`grid_ld_data[34]` to `u_gridport.gl_wdata[34]`) and -2.11 ps at FF (`scan_in[16]` to the
-  scan input of `u_ingress.in_data[41]`, where the port drives the register alone), so `make
-  signoff` stops at `flat-check`. The ECO keeps the input ports' nets as routed during its hold
-  repair, which cut the hold lost between its view and the extraction from 28 to 35 ps (build B)
-  to 16 to 19 ps; a port that must take a buffer on its own net still loses more than the 20 ps
-  margin plus 20 ps that its own pass adds (cause: the placement estimate of that net and of the
-  buffer's output net, not measured net by net). A uniform 25 ps ECO hold margin raised FF hold
-  by 4.4 ps but broke setup by 14.1 ps at SS (run record 035, not adopted). Next: time the ECO's
-  new port-path nets at
-  extracted-like wire capacitance, or place the delay beside the register. Release 1.1
-  (96aaff8) remains the signed-off release.
+* **Flat hold closed by the ECO's touch-up pass and ports' allowance** (run records 036 and 037;
+  Surat-MSM implementation notes, section ECO stage). Build C's flat misses (-0.16 ps at SS,
+  -2.11 ps at FF, two port paths) came from the reference register of the port budgets, which
+  sign-off and flat timing choose themselves (up to 10.3 ps earlier than the flow SDC's), and from
+  the round's reroutes and estimates. The top's ECO lowers the `clk` ports' minimum input delays
+  by 12 ps in its sessions and ends with a touch-up pass on its own extracted result: hold +16.10
+  / +10.60 ps flat at SS / FF.
 * **Release 1.2 is not made** (deferred): no `make release` or `make flat-views` of the present
   flow.
-* **Hold buffers and cells above this work's targets** (at most 3,000 hold buffers and 21,500
-  cells at the top): build C has 4,514 hold buffers (6,518 in release 1.1) and 23,956 cells
-  (25,858). The ECO still adds about 2,700 cells: before it, hold reads -11.1 ps at FF on
-  extracted wires, and its 20 ps margin applies to every endpoint. Not yet tried: a smaller ECO
-  margin now that the views are not kinder, clocking the free tree so that the scan paths between
-  the free and the gated tree need no buffers. Sign-off setup is +18.19 ps against this work's
-  +20 ps, and the top's own power 115.21 mW against release 1.1's 114.38 mW
-  (`runs/build-c/power.txt`).
+* **Hold buffers, cells, setup and power above this work's targets** (at most 3,000 hold buffers
+  and 21,500 cells at the top, sign-off setup +20 ps): build E has 4,732 hold buffers (6,518 in
+  release 1.1), 24,174 cells (25,858) and +18.45 ps of setup; the top's own power is 115.28 mW
+  against release 1.1's 114.38 mW (`runs/surat_msm/power.txt`). The ECO's round still adds about
+  2,970 cells: before it, hold reads -19.0 ps at FF on extracted wires with the ports' allowance,
+  and its 20 ps margin applies to every endpoint. The worst setup path family is `grid_dr_ready`
+  into `u_gridport`: the round's `repair_design` splits that 154 um port net into 20 um and 110 um
+  stretches, and the 110 um net's wire delay depends on the layers the router gives it (about
+  30 ps in build C, 54 ps in builds D and E); the touch-up then puts the path's cells into SLVT.
+  Not yet tried: a repeater placed halfway on such port nets ahead of `repair_design`, a smaller
+  ECO margin, clocking the free tree so that the scan paths between the free and the gated tree
+  need no buffers.
 * Build B (record 031) failed sign-off on that hold loss and on a gated clock leaf with 116 ps of
   slew that the ECO never looked at (it walked the tree through repeaters only); both ECO fixes
   are in 9c1084e, and build C had no such leaf.
