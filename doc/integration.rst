@@ -274,8 +274,9 @@ The full rules are in the Surat-MSM interface specification, section Resets. In 
   falls. A transfer at the first or second edge is still taken. The core leaves reset four
   ``clk`` edges after ``rst_n`` rises. ``clk`` must run during the reset.
 * ``apb_presetn`` (APB) works in the same way on ``apb_pclk``. It must be low at one rising
-  ``apb_pclk`` edge at least. The APB logic leaves reset up to four ``apb_pclk`` edges after it
-  rises.
+  ``apb_pclk`` edge at least (two at power-up), and the setup phase of the first access is
+  sampled at the second rising edge after it rises at the earliest. The APB logic leaves reset up
+  to four ``apb_pclk`` edges after it rises.
 * A core reset alone clears the pipeline, the queue pointers (queued particles are lost), the
   stall, pass control (both sets invalid, set 0 active), the origin copies, the grid ports, the
   counters and the core side of the crossing. SRAM contents are kept. After it, the first commands
